@@ -365,8 +365,9 @@ A result is one cycle of ``dep_result_valid`` high, with ``dep_result_tag``,
 ``dep_result_mask`` and ``dep_result_sequence``. ``dep_result_mask`` is the
 re-test's pass mask. ``dep_result_sequence`` is the sequence number of the
 first quad that the depth unit early-tested after the re-test's depth write.
-A result is accepted if the in-flight entry that its tag names is valid and
-holds the same slot and request sequence number. Any other result is dropped,
+A result is accepted if the in-flight entry that its tag names is valid, is
+still waiting for its result, and holds the same slot and request sequence
+number. Any other result is dropped,
 counted and flagged (section 9). A result in the first cycle after the core
 reset ends finds every entry invalid and is dropped.
 
@@ -429,7 +430,8 @@ are listed below.
      - the quad's coverage
    * - 10:7
      - ``pass_mask``
-     - the result mask for a replayed quad, otherwise the early mask
+     - the result mask for a replayed quad, the coverage for a late quad,
+       otherwise the early mask
    * - 18:11
      - ``position``
      - quad position ``{y, x}``
@@ -476,13 +478,17 @@ later one.
 3. Quad 1 of a beat sees the counts after quad 0's decision.
 4. A quad that would raise P above 7 or L above 15 waits, as does a quad whose
    bank write lost to a read in the previous cycle, and the first quad of a tile
-   in a slot that still holds quads of its previous tile in the pending buffer
-   or out for re-test. Quad 0 commits even when quad 1 waits.
+   in a slot whose P counts are not all zero, that is, which still holds quads
+   of its previous tile in the pending buffer, out for re-test or on their way
+   from the replay side. A quad for the packer also waits while every open
+   warp is in use and the oldest cannot leave because ``warp_ready`` is low.
+   Quad 0 commits even when quad 1 waits.
 5. Held quads are re-tested or released in their slot's order. A held early quad
    is re-tested when no earlier quad at its position is out for re-test and L
-   at its position is zero. A held late quad is released to the packer without
-   a re-test when no earlier quad at its position is out for re-test and L is
-   below 15, counting releases still on their way; L is then incremented.
+   at its position, counting releases still on their way, is zero. A held late
+   quad is released to the packer without a re-test when no earlier quad at its
+   position is out for re-test and L, counting releases still on their way, is
+   below 15. L is incremented for each release.
 6. Results, drops and releases leave the replay side one at a time, in order,
    and only then is P decremented.
 
@@ -511,8 +517,8 @@ These hold at the ports, and the bench checks them.
    its result returned.
 5. A warp holds quads of one tile, and at most one quad at each position.
 6. Once a tile's last quad has been accepted and every held quad of the tile has
-   been re-tested or released, all its quads leave within 64 cycles while
-   ``warp_ready`` is high.
+   been released or has had its re-test result returned, all its quads leave
+   within 64 cycles while ``warp_ready`` is high.
 
 7.4 Meetings on One Position or Resource
 ----------------------------------------
@@ -626,8 +632,8 @@ The registers are listed below.
      - ``FLUSH_INTERVAL``
      - RW
      - 0x0020
-     - bits 7:0, idle core cycles before an open warp closes; 0 turns the
-       timer off
+     - bits 7:0, idle core cycles before an open warp closes; 0 stands
+       for 256
    * - 0x02
      - ``STATUS``
      - R

@@ -1,0 +1,220 @@
+.. ==========================================================================
+.. design_review.rst: failing cases found in the plan and their fixes
+.. ==========================================================================
+
+=================
+WFU Design Review
+=================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Only faults shown by a
+failing case were kept, and no requirement was eased. Rows R1 to R16 come from
+the review of the plan. Rows S1 to S5 come from a second review of the changed
+plan, whose fixes are part of the WFU Interface Specification and the WFU Block
+Specification. The table below gives each failing case, its severity, the fix
+or the reason for none, and the run or check that covers it. Runs are named
+after their testbench arguments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Late quad A at a position goes to a warp, early quad B there is held,
+       and late quad F there waits because P is above zero. A's retire was
+       withheld until F had crossed the intake, so the intake hung. A full
+       FIFO, a count at its limit or slot reuse closed the same loop.
+     - high
+     - Retires are applied at once. Sequence numbers on quads and retires mark
+       quads made stale in transit (now by the per-position bound of S4). A
+       late quad behind held quads is queued in the FIFO and released in order
+       without a re-test. No intake stall waits for a quad behind the intake.
+     - message model, ``test=hazards``
+   * - R2
+     - With tiles of four to six quads, a tile's last warp waited for the
+       32-cycle flush before its slot could drain, and the intake ran at 0.25
+       to 0.6 quads a cycle.
+     - high
+     - A slot's warps close as soon as its tile has ended, its FIFO is empty
+       and its P counts are zero (slot reuse changed further by S5).
+     - ``test=workload``
+   * - R3
+     - A survivor placed at a position and a new quad held there in the same
+       cycle made two P updates, of which one was lost. P then fell to zero
+       early, letting a later quad overtake, or stuck and hung the slot.
+     - high
+     - Everything from the replay side passes one in-order stage that makes at
+       most one P decrement a cycle, merged with the intake increments and
+       forwarded into the intake decision.
+     - pipeline model, ``test=hazards``
+   * - R4
+     - Two quads held at one position were re-tested in consecutive cycles.
+       The second result came back first, its quad took an older warp, and the
+       shader saw the two out of order.
+     - high
+     - A head is not issued while an earlier quad at its position is out for
+       re-test.
+     - ``test=results``
+   * - R5
+     - With bank writes winning, a burst of held quads into the slot being
+       replayed kept its head out of the prefetch register for up to 256
+       cycles, and replay fell to 0.6 to 0.75 a cycle.
+     - medium
+     - The prefetch read wins while its slot's prefetch has room. The losing
+       write stays in its bank's write buffer for the next cycle, and the
+       intake waits for it.
+     - ``test=replay``
+   * - R6
+     - Credits returned while the core reset was still being synchronized were
+       lost for good. A retire of a quad from before a reset drove L from 0 to
+       15.
+     - high
+     - ``rst_n`` is the partition reset shared with the neighbours. The credit
+       count resets to ``RETEST_CREDITS``. A retire at L = 0 and a result
+       without a matching waiting entry are dropped, counted and flagged.
+     - ``test=core_reset``
+   * - R7
+     - ``rast_ready`` stayed high on the edge after ``rst_n`` fell, because its
+       flop resets synchronously, and the beat taken on that edge was lost.
+     - medium
+     - ``rast_ready``, ``warp_valid`` and ``dep_retest_valid`` are ANDed after
+       their flops with the reset pin.
+     - ``test=core_reset``
+   * - R8
+     - The in-flight table's valid bits sat behind a clock gate that no write
+       opened during reset. From an all-ones start the table stayed full and
+       replay hung.
+     - medium
+     - Every clock gate wrapper ORs its domain's synchronized reset into the
+       enable.
+     - four-state reset check, gate-level runs from random and all-ones starts
+   * - R9
+     - A repeated result matched a freed entry that still held its sequence
+       number, so the survivor was placed twice and P wrapped.
+     - medium
+     - A result is accepted only by an entry that waits for it with the same
+       sequence number, and is otherwise dropped, counted and flagged. A lost
+       result is not recovered except by reset, because the depth unit must
+       never lose one and a reissue path would add a second ordering hazard.
+     - ``test=results``
+   * - R10
+     - Eight errors in eight core cycles advanced a ring-domain counter by one,
+       because each crossing took about 18 core cycles.
+     - medium
+     - Events are counted in the core domain with saturating counters, and a
+       value crosses as held data on a snapshot handshake.
+     - ``test=ring``
+   * - R11
+     - Measured from the clearing retire, a burst of two retires a cycle queued
+       heads behind one another, so the latency figure grew with the burst
+       although the path itself takes three cycles.
+     - medium
+     - The figure is measured on isolated clears, with the head at the front,
+       a credit and tag free and no other head waiting. Queueing delay is
+       reported separately.
+     - ``test=replay``
+   * - R12
+     - The outline was sized before the scan flops were swapped in. About
+       9,000 flops growing by 0.073 um2 each would start placement at about
+       55% against 52%.
+     - medium
+     - The outline is sized with every flop counted as ``SDFHx1``, about
+       199 x 124 um before RTL freeze.
+     - floorplan check (utilization)
+   * - R13
+     - With 8 um channels the macro row needed 25 + 8 x 16.72 + 4 x 8 + 3 x 1 =
+       193.76 um in a 193 um core.
+     - medium
+     - Channels of 6 um (384 tracks for 278 pins), a row of 186 um, and a
+       check at RTL freeze that the core is at least 5 um wider.
+     - floorplan check (macro placement)
+   * - R14
+     - Tapping the macro clock 40 ps early used half the 80 ps skew target and
+       left 40 ps for every register, where a comparable tree on this kit has
+       measured 84 ps.
+     - high
+     - The macro clock pins join the tree at the registers' latency, and macro
+       hold is met with up to 1,800 hold buffers above the channels.
+     - skew and insertion check
+   * - R15
+     - From the south-west root, a 179 um LVT trunk in three stages (about
+       108 ps) and four buffer levels with a clock gate below it (about
+       235 ps) gave about 361 ps with derating, against 350 ps.
+     - high
+     - SLVT clock buffers and gates, a trunk ending in an H-tree of four to
+       eight taps so that each local tree spans 50 um or less, clock wires
+       estimated at the resistance of M5, budgets of 120 ps for the trunk and
+       200 ps below it.
+     - skew and insertion check, trunk and local figures
+   * - R16
+     - (1,250 - 30) x 0.95 = 1,159 ps of logic left out the 100 to 120 ps of
+       the scan flop, so the scoreboard's 21 levels (about 940 ps) keep only
+       about 100 ps.
+     - medium
+     - The logic budget is 1,040 ps. Quad 1's candidate counts are computed in
+       parallel with quad 0's read, write enables are gated at the
+       predecoder, and the scoreboard is the first user of SLVT.
+     - placed timing at SS after the first synthesis, recorded in the runs
+       table
+   * - S1
+     - Re-test requests did not say which tile they belong to. A depth unit
+       already testing tile 9 in slot 0 re-tested a held quad of tile 7
+       against the depths of tile 9.
+     - high
+     - Request bits 127:116 carry the slot's tile index in place of primitive
+       bits 19:8. The in-flight table keeps the full primitive index for the
+       survivor.
+     - ``test=tiles``
+   * - S2
+     - The depth write of a passing re-test did not make quads in transit
+       stale. A later quad at that position, early-tested before the write,
+       went direct and overwrote a nearer surface.
+     - high
+     - New port ``dep_result_sequence``. An accepted result with a non-zero
+       mask sets the position's stale bound, no later than its P decrement.
+     - ``test=hazards``
+   * - S3
+     - Releasing queued late quads could wrap the 4-bit L count after sixteen
+       releases at one position, and an early quad then passed late quads that
+       had not retired.
+     - high
+     - A late head is released only while L, counting releases on their way,
+       is below 15.
+     - ``test=hazards``
+   * - S4
+     - A few late quads filled the 16-entry retire window, whose overflow bound
+       then marked every early quad stale, so replay limited the intake to one
+       quad a cycle.
+     - medium
+     - A stale bound per position, 4 bits (the sequence number rounded up to a
+       multiple of 256) and a live bit, which expires once the intake has
+       passed it. The throughput run adds late quads at other positions.
+     - ``test=workload``
+   * - S5
+     - The slot reuse rule stalled three-quad tiles that alternate between the
+       slots, so 2.0 quads a cycle could not be sustained.
+     - medium
+     - The tile index travels with each quad into the packer and is stored per
+       warp, and warps are matched by tile. A slot's next tile starts once the
+       slot holds no quad of the previous tile, without waiting for its warps
+       to leave.
+     - ``test=workload``, ``test=tiles``
+
+2. Not Adopted
+==============
+
+An output budget counted from the ideal clock edge was raised, but sign-off
+counts port budgets from the mean clock arrival at the registers, so the launch
+latency cancels and the 700 ps budget stands. For R1, widening P to the FIFO
+depth and holding the rasterizer before its early test were proposed, and are
+not needed once no intake stall waits for a retire. For R9, a timeout that
+reissues a lost re-test was proposed, and is not adopted for the reason given
+there.

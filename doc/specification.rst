@@ -1,0 +1,945 @@
+.. ==========================================================================
+.. specification.rst: design, floorplan and clocking of wfu
+.. ==========================================================================
+
+=======================
+WFU Block Specification
+=======================
+
+1. Design
+=========
+
+The warp formation unit (``wfu``) sits beside each shader core of the GPU. It
+takes two early-depth tested quads a cycle from the rasterizer, holds every
+quad whose early result may be stale because an earlier quad at the same
+position has not yet written its depth, re-tests the held quads on the depth
+unit once their position clears, and packs the quads that pass into warps of
+eight for the shader core. A 16-bit configuration ring on its own clock reaches
+the block's registers and event counters.
+
+The block is one flat level on ASAP7 with eight single-port SRAM macros
+(``fakeram_256x64``) and about 50,000 standard cells. The core clock ``clk``
+runs at 0.8 GHz and the ring clock ``ring_clk`` at 100 MHz, asynchronous to
+it. The ports, fields, registers and the rules seen at the ports are given in
+the WFU Interface Specification. This document describes the design behind
+them and its physical plan.
+
+A beat of two quads enters through a two-entry skid buffer into the beat
+register of the intake. In the next cycle the intake decides both quads
+against the per-position counts of the scoreboard. A quad then goes directly to
+the warp packer, is held in its tile slot's FIFO in the pending buffer, or is
+dropped. The replay unit watches the head of each slot's FIFO. Once a head's
+position has cleared, an early quad is sent to the depth unit for a re-test
+and a late quad is released without one. Survivors of a re-test, dropped
+results and released late quads pass one in-order stage on their way back to
+the packer. The packer places up to three quads a cycle into open warps and
+sends one warp a beat to the shader core through a second two-entry skid
+buffer. Retires from the depth unit lower the late counts and mark quads in
+transit as stale.
+
+The sizing parameter ``OPEN_WARPS`` is 3 (WFU Interface Specification,
+section 1). Values from 2 to 4 are allowed, and the first synthesis confirms
+the value whose cell count lies nearest 50,000.
+
+2. Units
+========
+
+Each unit is one module in one file. The units and their main state are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Unit
+     - Function
+     - Main state
+   * - ``intake``
+     - rasterizer skid buffer, beat register, quad decode, intake decision and
+       stalls, slot table
+     - two 320-bit skid entries, beat register, per slot the tile index, a
+       tile-ended flag and a held-quad count
+   * - ``scoreboard``
+     - L, P and stale bound of every position, count update with forwarding,
+       bound expiry
+     - 512 x 12 bits
+   * - ``pending_buffer``
+     - per-slot FIFO over four banks, write buffer per bank, bank
+       arbitration, three-entry prefetch per slot, late flag per entry
+     - eight macros (131,072 bits), 4 x 128-bit write buffers,
+       6 x 128-bit prefetch, 1,024 late flags
+   * - ``replay``
+     - head eligibility, credits, tags and in-flight table, result check,
+       release of late heads, replay-side stage
+     - 32-entry in-flight table with a returned flag and mask per entry,
+       credit count, request sequence counter, two-entry stage queue
+   * - ``warp_packer``
+     - tile match, lane placement, closing, flush timers, emission in opening
+       order, warp skid buffer
+     - ``OPEN_WARPS`` x (576-bit warp, tile index, slot, timer), two 577-bit
+       skid entries
+   * - ``ring_node``
+     - ring frames and the registers of WFU Interface Specification,
+       section 9.2
+     - ring-domain registers
+   * - ``event_counters``
+     - eight saturating counters and two sticky error flags
+     - 8 x 16 + 2 bits, core domain
+   * - ``ring_sync``
+     - configuration and snapshot handshakes between the clock domains
+     - handshake flops and held data on both sides
+   * - ``skid_buffer``
+     - two-entry skid buffer of the rasterizer and warp ports
+     - two entries
+   * - ``wfu``
+     - top level, wiring, test enable, output gating with the reset pin
+     -
+
+``wfu_pkg`` holds the shared types and constants. Four wrappers hold every
+instance of a kit cell that the RTL names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Wrapper
+     - Function
+   * - ``sram_256x64``
+     - the only place where ``fakeram_256x64`` is instantiated. Read data is
+       valid in the cycle after a read (chip enable high, write enable low) and
+       holds while chip enable is low.
+   * - ``clock_gate``
+     - the kit's clock gate ``ICGx1_ASAP7_75t_SL``, with its enable ORed with
+       the inverted synchronous reset and its test enable driven by
+       ``scan_en | test_mode``
+   * - ``sync_cell``
+     - two flops with synchronous reset to 0, the only entry point of a
+       single-bit signal from the other clock domain
+   * - ``reset_sync``
+     - two plain flops that release the reset on the domain's clock. The output
+       is asserted as soon as the pin is, and in ``test_mode`` it is the pin.
+
+3. Pending-Quad Buffer and Memory Release
+=========================================
+
+3.1 Macro List
+--------------
+
+The memory release withdraws ``fakeram_256x128``, on which the pending buffer
+was first planned. A build step lists the kit's SRAM and register-file macro
+views (the ``fakeram`` and ``fakeregfile`` shapes), removes
+``fakeram_256x128`` and nothing else, and writes the derived macro list into
+the build folder. The flow reads macro views only from that list, and the list
+is handed off with the block. No netlist or layout of the block may contain the
+withdrawn macro.
+
+3.2 Banking
+-----------
+
+The buffer holds 512 quads of 128 bits for each of the two tile slots, which is
+2 x 512 x 128 = 131,072 bits, as before the change. It is split into four
+banks of 256 entries x 128 bits (slot 0 even, slot 0 odd, slot 1 even,
+slot 1 odd). Each bank is a pair of ``fakeram_256x64`` macros holding bits 63
+to 0 and 127 to 64 of the entry, with shared address, chip enable and write
+enable. That makes eight macros, within the limit of ten, and keeps the
+one-cycle read.
+
+Each slot's FIFO has 512 entries. Entry *n* lies in the slot's even bank for
+even *n* and in its odd bank for odd *n*, at address *n* / 2. Two quads held in
+one beat for one slot therefore land in different banks and are written in the
+same cycle. Each held quad passes a one-entry write buffer of its bank on its
+way to the macro. The prefetch reads one entry a cycle for each slot, in FIFO
+order, into a three-entry prefetch register, whose first entry is the slot's
+head. Three entries cover the three cycles from a pop to the arrival of the
+next entry, so that one slot alone can issue a re-test every cycle.
+
+A bank write and a prefetch read can meet on one bank. The read wins whenever
+its slot's prefetch has room. The losing write stays in its write buffer for
+the next cycle, and a quad that needs that buffer waits in the beat register.
+Writes cannot starve, because the prefetch stops reading once it is full.
+
+3.3 Other Shapes
+----------------
+
+The four banks are needed because one cycle can bring two writes into one slot
+and a prefetch read in each slot, and each macro has a single port. Each bank
+must deliver a whole 128-bit entry in one read, so it needs ceil(128 / *w*)
+macros side by side for a shape *w* bits wide, and ceil(256 / *d*) of them
+stacked for a shape *d* words deep. Any shape narrower than 64 bits thus needs
+at least three macros a bank, which is twelve or more in all. A 64-bit shape
+needs 256 words to stay at two macros a bank. The remaining shapes of 64 bits
+or less in the kit's list are compared below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Shape
+     - Across
+     - Stacked
+     - Per bank
+     - Total
+   * - ``fakeram_256x64``
+     - 2
+     - 1
+     - 2
+     - 8
+   * - ``fakeram7_128x64``, ``fakeregfile_128x64``
+     - 2
+     - 2
+     - 4
+     - 16
+   * - ``fakeregfile_64x64``
+     - 2
+     - 4
+     - 8
+     - 32
+   * - ``fakeram_32x46``, ``fakeregfile_32x46``
+     - 3
+     - 8
+     - 24
+     - 96
+   * - ``fakeram7_2048x39``
+     - 4
+     - 1
+     - 4
+     - 16
+   * - ``fakeram7_256x34``, ``fakeram7_256x32``
+     - 4
+     - 1
+     - 4
+     - 16
+   * - ``fakeram7_64x28``
+     - 5
+     - 4
+     - 20
+     - 80
+   * - ``fakeram7_64x25``, ``fakeram_64x22``
+     - 6
+     - 4
+     - 24
+     - 96
+   * - ``fakeram7_64x21``, ``fakeram_64x20``
+     - 7
+     - 4
+     - 28
+     - 112
+   * - ``fakeram_512x8``
+     - 16
+     - 1
+     - 16
+     - 64
+
+Only ``fakeram_256x64`` fits in ten macros. The deep ``fakeram7_2048x39``
+would hold the capacity in four macros, but only as one bank with one access a
+cycle.
+
+3.4 Macro View
+--------------
+
+The kit gives the macro a typical Liberty view only, so sign-off derates it by
+10% and every figure that rests on it is an estimate. The view gives 218 ps
+from clock to read data and 50 ps of setup and of hold on every input, at every
+corner. The macro measures 16.72 x 42.00 um (702.24 um2). All its signal pins
+lie on its west edge on M4, and its obstructions cover M1 to M4, so M5 to M7
+route over it.
+
+4. Ordering
+===========
+
+4.1 Counts and Stale Bounds
+---------------------------
+
+A position is a tile slot with an 8-bit quad position ``{y, x}``, so there are
+512. The scoreboard keeps the fields below for each position, in flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Field
+     - Bits
+     - Meaning
+   * - L
+     - 4
+     - late quads sent to the packer, directly or by release, that have not
+       retired (0 to 15)
+   * - P
+     - 3
+     - quads held in the FIFO, out for re-test, or on their way from the replay
+       side (0 to 7)
+   * - bound
+     - 4
+     - stale bound, the setting sequence number *s* rounded up to a multiple
+       of 256 and kept as ceil(*s* / 256) mod 16
+   * - live
+     - 1
+     - the bound is in force
+
+The bound is kept per position, rather than in a short window of recent
+retires, because a few late quads would fill such a window and its overflow
+bound would then mark every early quad stale. It is written by every applied
+retire, with the retire's sequence number, and by every accepted result whose
+mask is not zero, with ``dep_result_sequence``. When the position already
+holds a live bound, the later of the two is kept (the 4-bit values are
+compared modulo 16 over half the range).
+
+An early quad with sequence number *q* is stale by the bound when the bound is
+live and *q* is earlier than bound x 256. The comparison is modulo 4096 over a
+window of 2048, so *q* is earlier when (bound x 256 - *q*) mod 4096 lies from 1
+to 2048. The rounding makes a quad stale for up to 255 sequence numbers longer
+than the exact rule needs. A quad that need not be re-tested may therefore be
+re-tested, but a quad that must be re-tested always is.
+
+The bound expires once the intake has decided a quad whose sequence number is
+at or after bound x 256. The intake keeps *e*, bits 11:8 of the sequence
+number of the last decided quad. A bound that is not later than *e* (compared
+modulo 16 over half the range) has already expired and is written with its
+live bit clear, and a live bound is cleared as soon as *e* equals it. A
+legitimate bound lies at most 1,279 sequence numbers ahead of any quad still
+to be decided (1,024 quads in transit and 255 of rounding), which is at most
+five blocks of 256, so no bound in force is taken for an expired one. Only a
+retire whose bound lies nine or more blocks behind *e* can be taken for a
+future bound. Its quads are then re-tested without need until *e* reaches it,
+which costs time but never order.
+
+4.2 Intake Decision
+-------------------
+
+Each valid quad is decided once, in stream order, in the cycle after it reaches
+the beat register. Quad 0 is decided first, and quad 1 sees the counts after
+quad 0's decision. Both see every update of earlier cycles. Retires and the
+replay-side decrement of the same cycle are not seen, as WFU Interface
+Specification, section 7.4 states.
+
+1. An early quad is stale if L or P at its position is above zero, or if it is
+   stale by the bound. A stale early quad is written to its slot's FIFO and P
+   is incremented.
+2. An early quad that is not stale goes to the packer, or is dropped if its
+   early mask and coverage share no pixel.
+3. A late quad at a position with P above zero is written to the FIFO behind
+   the quads held there, with its late flag set, and P is incremented.
+   Otherwise L is incremented and the quad goes to the packer.
+
+A quad waits in the beat register in the following cases. Quad 0 commits even
+when quad 1 waits, and the beat is then held with quad 0 consumed.
+
+- Its P would rise above 7, or its L above 15.
+- Its slot's FIFO is full.
+- The write buffer of its bank holds a write that lost to a prefetch read.
+- The packer cannot take another direct quad.
+- It is the first quad of a new tile in a slot that still holds quads of the
+  previous tile (section 4.7).
+
+Each of these waits is ended by retires, results, re-tests, releases, a bank
+write or warp emission. None of them waits for a quad behind the intake.
+
+4.3 Held Quads and Head Eligibility
+-----------------------------------
+
+Held quads leave each slot's FIFO in order. The head is eligible under the
+conditions below, where the L of its position also counts the late quads of its
+slot that have been released and whose L increment has not yet been made.
+
+- An early head is eligible when no earlier quad at its position is out for
+  re-test or waiting in the in-flight table, and L at its position is zero.
+- A late head is eligible when no earlier quad at its position is out for
+  re-test or waiting in the in-flight table, and L at its position is below 15.
+
+Releases on their way must be counted for both kinds of head. An early head
+that follows a released late quad at the same position would otherwise be
+re-tested before the late quad has written its depth. A late head released at
+L = 15 would wrap the 4-bit count after sixteen releases at one position and
+let an early quad pass unretired late quads.
+
+The replay unit acts on at most one head a cycle, alternating between the
+slots when both heads are ready. An eligible early head is ready when a credit
+and a table entry are free, and is issued as a re-test. An eligible late head
+is ready when the replay-side stage has room, and is released without a
+re-test.
+
+4.4 Re-tests and Results
+------------------------
+
+A re-test request carries the stored entry with the slot's 12-bit tile index in
+bits 127:116 in place of primitive bits 19:8 (WFU Interface Specification,
+section 4.1), so that the depth unit tests the quad against its own tile's
+depths. The in-flight table entry keeps the full primitive index, the coverage
+and the position for the survivor, together with the slot and the 10-bit
+request sequence number. The FIFO entry is freed when the request is issued.
+
+A result is accepted when its table entry is valid, has not yet returned and
+holds the same slot and request sequence number. The entry then records the
+mask, is marked as returned, and stays valid until the replay-side stage takes
+it. An accepted result with a non-zero mask writes the stale bound of its
+position in the next cycle. Any other result is dropped, counted and flagged.
+A lost result is not recovered except by reset, because the depth unit is
+required never to lose one.
+
+4.5 Replay-Side Stage
+---------------------
+
+Every quad that leaves the replay side passes one in-order stage, a two-entry
+queue that takes at most one quad a cycle: a survivor, a dropped result (whose
+mask shares no pixel with the coverage) or a released late quad. A release
+enters ahead of a returned result, because a returned result can wait in its
+table entry and a released head has left its FIFO. Returned results enter one
+a cycle when no release does.
+
+The quad at the front of the queue leaves once the packer has placed it, or at
+once when it is a drop. The following cycle makes the only P decrement of that
+cycle, at the quad's position, and for a released late quad it also increments
+L. The bound of a passing result is set before this decrement. The scoreboard
+merges the update with the intake's increments. P therefore falls only once
+the quad has its place in warp order, and no later direct quad at that
+position can overtake it.
+
+Survivors go to the packer with the result mask and the replayed flag.
+Released late quads carry their coverage as the pass mask, because the stored
+entry holds no early mask. Both take the tile index from their slot's entry in
+the slot table, which cannot change while the quad is counted in P.
+
+4.6 Warps
+---------
+
+Every quad carries its tile index into the packer, and each open warp stores
+the tile index and slot of its quads. A warp holds quads of one tile and never
+two quads at one position. The packer places the direct quads of a cycle before
+the replay-side quad.
+
+1. A quad is placed in the oldest open warp of its tile that is younger than
+   every open warp of its tile already holding its position.
+2. If there is none, a new warp is opened. When all ``OPEN_WARPS`` are in use,
+   the oldest open warp is closed first.
+3. A warp closes when it is full, when no quad has joined it for the flush
+   interval, or when its tile can take no more quads (its tile has ended and
+   its slot holds no quad of it, as in section 4.7).
+4. Closing a warp closes every older open warp of its tile.
+5. Warps leave in the order in which they were opened, at most one a cycle.
+
+The flush interval is the ``FLUSH_INTERVAL`` register of WFU Interface
+Specification, section 9.2. A value of 0 turns the timer off. A late quad can
+then stay in an open warp that never fills, while a held quad at its position
+waits for that quad's retire, so the interval is kept above 0 in operation.
+
+4.7 Slot Reuse by Tile
+----------------------
+
+The slot table keeps for each slot the tile index, a tile-ended flag (set by
+the quad with ``tile_end``) and a held-quad count. The count covers the slot's
+quads in the FIFO, in the in-flight table and in the replay-side stage, and it
+is zero exactly when all P counts of the slot are zero.
+
+The first quad of a slot's next tile waits until the held-quad count is zero.
+It then writes its tile index into the slot table and clears the flag. It does
+not wait for the previous tile's warps to leave, and L need not be zero. Late
+quads of the previous tile still count at their positions, and their bounds
+stay in force, so early quads of the new tile there are re-tested, which is
+conservative. Because warps are matched by tile, quads of the new tile never
+join a warp of the previous one, whose warps close by rule 3 of section 4.6.
+
+4.8 Dropped Retires and Results
+-------------------------------
+
+A retire at a position whose L is zero changes no count or bound. It is counted
+in event counter 6 and sets error flag bit 0. A result that is not accepted is
+counted in event counter 7 and sets error flag bit 1. The counters are listed
+in WFU Interface Specification, section 9.3.
+
+5. Configuration Ring and Counters
+==================================
+
+The ring frames and registers are specified in WFU Interface Specification,
+section 9. ``ring_node`` serves them on ``ring_clk``, and ``event_counters``
+counts in the core domain, so that a burst of events is never lost to a slow
+crossing. Two handshakes in ``ring_sync`` carry everything between the domains.
+Each request and acknowledge crosses through a ``sync_cell``, and each data
+word crosses as held data, which is stable for at least two cycles of the
+receiving clock before it is sampled.
+
+The configuration handshake is a continuous four-phase handshake from the ring
+side. The ring side copies the flush interval and the clear request into its
+held register and raises its request, and the core side copies both when the
+synchronized request arrives, raises its acknowledge, and pulses ``clear`` for
+one core cycle when the clear request was set. The ring side then drops the
+clear request (``cfg_clear_taken``) and its request, and raises a new request
+once the acknowledge has fallen. One handshake takes four to six ``ring_clk``
+cycles, so a written value reaches the core within eight, inside the 16 that
+the interface allows.
+
+The snapshot handshake is a four-phase handshake started by a write to
+``SNAP_SELECT``. The ring side holds the counter index and raises its request.
+The core side reads the counter at that index, holds the value, and raises its
+acknowledge. The ring side then copies the value into ``SNAP_DATA``, sets
+``snap_valid``, clears ``snap_busy`` and drops its request, and the core side
+drops its acknowledge in turn.
+
+Paths of held data between the domains carry a maximum delay of one core
+period, so that the data settles before the synchronized request samples it.
+The two clocks are otherwise timed as asynchronous groups.
+
+6. Resets
+=========
+
+Each clock domain has its own reset pin, asserted asynchronously and released
+through ``reset_sync`` on its own clock. Every other flop resets synchronously,
+so that every flop can be a scan flop (no ASAP7 scan flop has an asynchronous
+reset). Every clock gate ORs its domain's synchronized reset into its enable,
+so that the reset reaches the flops behind it. The effects seen at the ports
+are listed in WFU Interface Specification, section 10. The table below gives
+what each reset does inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect inside the block
+   * - ``rst_n`` alone
+     - ``rast_ready``, ``warp_valid`` and ``dep_retest_valid`` are ANDed after
+       their flops with the pin, so they fall at once and no transfer completes
+       on the asserting edge. From the next edge the intake, scoreboard,
+       pending buffer pointers, replay unit, packer, event counters and the core
+       half of ``ring_sync`` are cleared. The credit count returns to
+       ``RETEST_CREDITS`` and the core copy of the flush interval to its
+       reset value. The macro contents are not cleared, since no entry is read
+       before it is written. The ring domain keeps running. A ring handshake
+       that is under way waits with its request raised and completes once the
+       core leaves reset, which refreshes the flush interval and serves a
+       pending snapshot from the cleared counters.
+   * - ``ring_rst_n`` alone
+     - ``ring_node`` and the ring half of ``ring_sync`` return to their reset
+       values, ``ring_out`` is driven to zero and ``ring_in`` is ignored. The
+       core domain keeps running with its copy of the flush interval and its
+       counters. Once the ring leaves reset, the configuration handshake
+       restarts after the core's acknowledge has fallen and carries the reset
+       value of the flush interval. A snapshot under way is abandoned on the
+       ring side. The core side lowers its acknowledge once the ring's request
+       has fallen, and the handshake starts afresh.
+
+No port takes a transfer while the logic behind it is in reset. The retire,
+result and credit registers are held in reset with the rest of the core, and
+all core ports open together in the cycle in which ``rast_ready`` first rises.
+
+7. Pipeline, Throughput and Latency
+===================================
+
+The intake decision, including every scoreboard read, the forwarding between
+the two quads, the stall decision and the count updates, completes in one
+cycle after the beat register. Direct quads then take one register stage to
+the packer, and held quads one stage to the bank write. Retires are registered
+at the port and applied in the following cycle.
+
+When nothing is blocked, the block accepts one beat (two quads) every cycle,
+and they leave in warps, also when tiles are small. The packer places up to
+three quads a cycle and emits at most one warp a cycle. Replay issues one
+re-test a cycle while heads are eligible and credits last, and one quad a cycle
+passes the replay-side stage.
+
+The replay latency is counted from the clearing retire at the port to the
+re-test request at the port. It is measured on isolated clears, where the head
+is already at the front of its FIFO and in the prefetch register, a credit and
+a table entry are free and no other head is waiting. The path takes three
+cycles (the retire register, the count update, and the eligibility and issue
+register that drives the port). Time spent queued behind other eligible heads
+is reported separately and is not part of the figure.
+
+The testbench prints the three figures below, which the sign-off goals name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 16
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``FIGURE direct_quads_per_cycle``
+     - quads accepted per cycle over at least 2,000 cycles, with a beat offered
+       every cycle, no stale quad, tiles of mixed sizes down to three quads
+       that alternate between the slots, late quads at positions other than
+       those of the early quads, and ``warp_ready`` high. Each quad must then
+       leave in a warp.
+     - at least 2.0
+   * - ``FIGURE replay_quads_per_cycle``
+     - re-test requests per cycle over at least 1,000 cycles with eligible
+       heads, credits returned at once and ``warp_ready`` high
+     - at least 1.0
+   * - ``FIGURE replay_latency_cycles``
+     - the longest replay latency over the isolated clears of the run
+     - at most 5
+
+8. Clocks, Modes and Scan
+=========================
+
+The clocks are listed below. Uncertainty is 30 ps for setup and 10 ps for hold
+on both clocks in both modes. Setup is signed off at SS (0.63 V, 100 C), and
+hold at SS and FF, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Domain
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - all quad logic, the event counters and the macros
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring node and the ring half of ``ring_sync``
+
+The modes are set by two static pins, as shown below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift, both clocks at 10 ns
+
+The test enable of every clock gate is ``scan_en | test_mode``, so every gate
+is open in ``shift``. In ``test_mode`` each ``reset_sync`` passes its pin
+through, so that the resets are controlled directly.
+
+Scan is inserted after synthesis by the project's own database scripts. The
+flops are swapped for their ``SDFH`` scan flops after the floorplan and
+stitched by location after the first global placement, into 16 core chains on
+``scan_in`` and ``scan_out`` bits 0 to 15 and one ring chain on bit 16. The
+chains of one domain are balanced in length. No chain ends on the first stage
+of a synchronizer, and ``scan_en`` gets a buffer tree.
+
+LVT is the main threshold voltage, for the flops and most of the logic. SLVT is
+used for the clock network and on critical paths, the scoreboard update first,
+for at most 35% of the cells. RVT is used for leakage recovery.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized at 52%
+utilization from the macro area and the cell area. Every flop counts as its
+scan flop (``SDFHx1``, 0.365 um2, against 0.292 um2 for ``DFFHQNx1``), and the
+tap cells are included. The first estimate is about 7,200 um2 of cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - macro area
+     - 8 x 702.24 = 5,617.92 um2
+   * - core area at 52%
+     - (5,617.92 + 7,200) / 0.52 = 24,650 um2
+   * - height
+     - sqrt(24,650 / 1.6) = 124.1 um
+   * - width
+     - 1.6 x 124.1 = 199 um
+
+The outline is fixed at RTL freeze from the synthesized cell area by the same
+arithmetic.
+
+9.2 Macro Row
+-------------
+
+The macros stand in one row along the south edge, slot 0 in the west half and
+slot 1 in the east half, in the order slot 0 even, slot 0 odd, slot 1 even,
+slot 1 odd. The two macros of a bank form a mirrored pair (MY, then R0) whose
+pin edges face a shared channel of 6 um. The backs of neighbouring pairs are
+1 um apart, and a halo of 1 um surrounds the row. About 25 um at the west end
+of the row is kept free for the clock entry, the reset synchronizers, the ring
+node and the ring pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - row length
+     - 25 + 8 x 16.72 + 4 x 6 + 3 x 1 = 185.76 um
+   * - margin to a 199 um core
+     - 199 - 185.76 = 13.2 um
+   * - channel tracks
+     - 6 / 0.036 = 166 on M3, 6 / 0.048 = 125 on M5, 6 / 0.064 = 93 on M7,
+       384 in all
+   * - channel load
+     - 2 x 139 = 278 signal pins, 72% of the tracks
+
+RTL freeze checks that the core is at least 5 um wider than the row. If it is
+not, the ring node and synchronizers move above the row and the free corner
+shrinks to 10 um. The channels carry a hard placement blockage, because rows
+that short get no tap cells. The same holds for the strip of about 12 um east
+of the row, which carries a hard placement blockage as long as it stays under
+14 um.
+
+9.3 Logic Placement
+-------------------
+
+The logic band above the macro row follows the data flow. The intake sits
+under the rasterizer pins in the north-west, the scoreboard in the north
+centre, and the replay unit with its in-flight table beside the depth-unit pins
+in the north-east centre. The pending buffer's control and prefetch registers
+sit above the channels, and the packer with its output flops lies along the
+east edge.
+
+9.4 Pins
+--------
+
+The pins are placed by edge as listed below. Pins are spread evenly over their
+span, and the east-edge order is a hand-off item for the shader-core owner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 16 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+     - Layers
+   * - north
+     - ``rast_`` ports, west half
+     - 322
+     - 99 um
+     - M5, M7
+   * - north
+     - ``dep_`` ports, east half
+     - 223
+     - 99 um
+     - M5, M7
+   * - east
+     - ``warp_`` ports, lanes in order from south to north
+     - 578
+     - 81 um above the row
+     - M4, M6
+   * - south
+     - ``ring_in``, ``ring_out``, ``ring_clk``, ``ring_rst_n``, west end
+     - 34
+     - corner
+     - M5, M7
+   * - south-west corner
+     - ``clk``
+     - 1
+     - corner
+     - M5
+   * - west
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 37
+     - above the row
+     - M4, M6
+
+On the east edge, 289 pins a layer over 81 um are 0.28 um apart, about six M4
+tracks and four M6 tracks. On the north edge, 161 pins a layer over 99 um are
+0.62 um apart.
+
+10. Clock Tree and Power Grid
+=============================
+
+10.1 Clock Tree
+---------------
+
+The core clock enters at the south-west corner. A placed trunk of large
+buffers on M6 and M7, at double width and spacing, carries it to the centroid
+of the sinks and ends in a short H-tree of four to eight taps, so that each
+local tree spans 50 um or less. The tree builder works below the taps with a
+skew bound. Clock buffers and clock gates are SLVT, and clock wires are
+estimated with the resistance of M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - trunk budget
+     - 120 ps
+   * - local tree budget
+     - 200 ps
+   * - insertion delay, every sink at SS
+     - at most 350 ps, which leaves 30 ps over the two budgets
+   * - skew, every sink including the macros at SS
+     - at most 80 ps
+
+The macro clock pins are joined to the register tree after it is built, at the
+registers' latency. The macro hold time is met with hold buffers placed above
+the channels, up to 1,800 small buffers in about 100 um2 (an estimate). The
+ring clock has its own small tree from the south edge.
+
+10.2 Power Grid
+---------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
+M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the
+block's supply pins. Each macro's M4 supply stripes are crossed by the M5
+straps over it. Static IR drop is at most 2% per rail at the workload's power,
+with 3 mW added for each macro (24 mW in all). The block is one flat level, so
+the whole 2% is measured from its own M9 pins.
+
+11. Timing Budgets
+==================
+
+The budgets below are derived from the 1,250 ps core period. Port budgets count
+from the mean clock arrival at the registers, so the clock latency cancels. The
+scan flop takes about 70 ps from clock to output and about 30 ps of setup at
+SS, and up to 120 ps together at higher slew and load. In the table, the first
+30 ps of each line is the setup uncertainty, a final 30 ps is the capturing
+flop's setup and 70 ps is the launching flop's clock to output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Path
+     - Arithmetic
+     - Budget
+   * - flop to flop
+     - (1,250 - 30) x 0.95 - 120
+     - 1,040 ps
+   * - rasterizer or warp input to first flop
+     - 1,250 - 450 - 30 - 30
+     - 740 ps
+   * - depth-unit input to first flop
+     - 1,250 - 500 - 30 - 30
+     - 690 ps
+   * - last flop to rasterizer or warp output
+     - 1,250 - 450 - 30 - 70
+     - 700 ps
+   * - last flop to depth-unit output
+     - 1,250 - 500 - 30 - 70
+     - 650 ps
+   * - macro read to prefetch register (estimate)
+     - 1,250 - 30 - 240 - 30, with 240 ps = 218 ps x 1.1
+     - 950 ps
+   * - ring ports
+     - 10,000 - 5,000 outside the block
+     - 5 ns
+
+The macro read budget holds the wire and the bank select. The one-cycle
+scoreboard update is estimated at 21 gate levels, about 940 ps with wire at SS
+in LVT, which leaves about 100 ps. It is the path to watch first. Quad 1's
+candidate counts are computed in parallel with quad 0's read, so that one
+select level follows quad 0's decision, and the write enables are gated at the
+address predecoder. The scoreboard is also the first user of SLVT.
+
+The replay path from head selection to the re-test port is held to the
+latency limit of section 7, so the macro read and its bank select are kept in
+one cycle rather than pipelined.
+
+12. Verification
+================
+
+12.1 Reference Model and Testbench
+----------------------------------
+
+The reference model is written in SystemVerilog before the RTL and follows the
+rules of section 4. The testbench is written from this document and the
+WFU Interface Specification by another author than the RTL. Its depth-unit
+model keeps a depth buffer per tile, answers re-tests against the tile named in
+the request, and returns credits, results and retires with the delays and
+orders that each run chooses. The testbench checks every warp lane against the
+model and the guarantees of WFU Interface Specification, section 7.3. It uses
+its own model of the macro, because the kit's simulation model ORs the written
+data into the word.
+
+The runs are listed below. Every run ends with ``BENCH PASS`` or
+``BENCH FAIL``, and all of them together take less than 40 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - sustained traffic for the direct figure and the power activity
+       (section 7)
+   * - ``test=replay``
+     - replay figure and latency, with held quads written into the slot being
+       replayed
+   * - ``test=hazards``
+     - late, early and late quads at one position, retires and passing results
+       that overtake quads in transit, a placement and a new held quad at one
+       position in one cycle, more than sixteen late quads released at one
+       position
+   * - ``test=results``
+     - results out of order, a repeated result and a corrupted tag
+   * - ``test=tiles``
+     - slot reuse with quads still held, re-tests of two tiles in one slot,
+       flush timer
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic, reset asserted while a beat is offered,
+       a beat, retire, result and credit in the first cycle after reset
+   * - ``test=ring_reset``
+     - ring reset alone in mid-traffic, a ring access in the first cycle after
+       reset
+   * - ``test=ring``
+     - register access, snapshots, clear, and a burst of errors read back over
+       the ring
+   * - ``test=model_cases``
+     - the counterexamples of the protocol models
+
+12.2 Protocol Models
+--------------------
+
+The ordering and replay rules are model-checked in two Murphi models before
+the RTL of the scoreboard, replay unit and packer is written. The message model
+covers intake, depth unit, pending buffer and packer at one or two positions
+and two slots, with every intake stall, results out of order and retires that
+overtake quads in transit, and treats a message that a state does not expect
+as an error. The pipeline model follows the scoreboard and replay pipeline
+cycle by cycle, with its tables and only the stalls and forwarding stated in
+section 4. Both check order, data and deadlock. Their sizes, what they leave
+out and their results are given in the WFU Protocol Models document.
+
+12.3 Own Checks
+---------------
+
+The project's own scripts cover what the sign-off command does not measure.
+Each of them has been seen to fail once on a bad input, and a script that
+cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Pass condition
+   * - scan shift simulation
+     - a pattern shifted through every chain of section 8 in ``shift`` comes
+       out unchanged
+   * - four-state reset check
+     - no control output (``rast_ready``, ``warp_valid``, ``dep_retest_valid``,
+       ``ring_out``) is unknown after each reset
+   * - skew and insertion delay
+     - the limits of section 10.1 over every sink, macro clock pins included,
+       with the trunk and local figures reported
+   * - SLVT share
+     - the limit of section 8
+   * - utilization and keep-outs
+     - the outline of section 9.1 and the blockages and halos of section 9.2
+   * - pin sides and order
+     - the edges, halves and lane order of section 9.4
+   * - macro orientation
+     - the row order and mirrored pairs of section 9.2
+   * - routing layers
+     - no signal wire above M7
+   * - withdrawn macro
+     - ``fakeram_256x128`` absent from the derived macro list, every netlist
+       and every layout
+
+The timing budgets of section 11 are checked by sign-off. The scoreboard's
+worst path is recorded after the first placed timing at SS.
