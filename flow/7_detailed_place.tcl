@@ -1,0 +1,27 @@
+# ==========================================================================
+# 7_detailed_place.tcl: legal placement, placed views and route estimate
+# ==========================================================================
+
+source flow/kit.tcl
+read_libraries
+read_db $layout_dir/6_global_place.odb
+read_constraints
+
+# --------------------------------------------------------------------------
+# Legal placement
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 7_detailed_place
+write_db      $layout_dir/7_detailed_place.odb
+write_def     $layout_dir/7_detailed_place.def
+write_verilog $layout_dir/7_detailed_place.v
+
+report_route_estimate 7_detailed_place

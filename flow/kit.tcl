@@ -1,0 +1,151 @@
+# ==========================================================================
+# kit.tcl: kit paths, slow-corner views and wire values
+# ==========================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set layout_dir   $::env(LAYOUT_DIR)
+set design       wfu
+
+set_thread_count $::env(THREADS)
+
+# --------------------------------------------------------------------------
+# Macro views from the derived list
+# --------------------------------------------------------------------------
+
+# Each line of the list names a macro, its LEF or its Liberty view. A bare
+# name stands for the kit's own views of that macro.
+proc macro_views {kind} {
+  set list_file [open $::env(MACRO_LIST)]
+  set views {}
+  foreach line [split [read $list_file] "\n"] {
+    if {[string match "#*" [string trim $line]]} {
+      continue
+    }
+    foreach word $line {
+      if {[regexp {\.lef$} $word] && $kind eq "lef"} {
+        lappend views $word
+      } elseif {[regexp {\.lib(\.gz)?$} $word] && $kind eq "lib"} {
+        lappend views $word
+      } elseif {[regexp {^\w+$} $word]} {
+        set lef     $::platform_dir/lef/$word.lef
+        set liberty $::platform_dir/lib/NLDM/$word.lib
+        if {$kind eq "lef" && [file exists $lef]} {
+          lappend views $lef
+        }
+        if {$kind eq "lib" && [file exists $liberty]} {
+          lappend views $liberty
+        }
+      }
+    }
+  }
+  close $list_file
+  return [lsort -unique $views]
+}
+
+# --------------------------------------------------------------------------
+# Libraries at the slow corner
+# --------------------------------------------------------------------------
+
+# Liberty must be read ahead of the netlist or the database.
+proc read_libraries {} {
+  foreach threshold {LVT RVT SLVT} {
+    foreach liberty [glob $::platform_dir/lib/NLDM/asap7sc7p5t_*_${threshold}_SS_nldm_2*.lib*] {
+      read_liberty $liberty
+    }
+  }
+  foreach liberty [macro_views lib] {
+    read_liberty $liberty
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}
+
+# --------------------------------------------------------------------------
+# Constraints, wire values and routing layers
+# --------------------------------------------------------------------------
+
+# The kit gives M8 and M9 no resistance, which stops the grid analysis.
+# The values are those of the kit's extraction rules.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FUNC)
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# --------------------------------------------------------------------------
+# Stage figures
+# --------------------------------------------------------------------------
+
+# Utilization counts cells, taps and macros over the core, as sign-off does.
+proc report_stage {stage} {
+  set block       [ord::get_db_block]
+  set micron      [$block getDbUnitsPerMicron]
+  set core        [$block getCoreArea]
+  set core_area   [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
+  set cell_area   0.0
+  set cell_count  0
+  set macro_area  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cell_count
+    }
+  }
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+  set figures [list \
+    stage          $stage \
+    cells          $cell_count \
+    cell_area_um2  [format %.1f $cell_area] \
+    macro_area_um2 [format %.1f $macro_area] \
+    core_area_um2  [format %.1f $core_area] \
+    utilization    [format %.2f $utilization] \
+    wns_ps         [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    tns_ps         [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]]
+
+  file mkdir $::layout_dir/reports
+  set report [open $::layout_dir/reports/$stage.txt w]
+  foreach {name value} $figures {
+    puts [format "%-16s %s" $name $value]
+    puts $report [format "%-16s %s" $name $value]
+  }
+  close $report
+}
+
+# --------------------------------------------------------------------------
+# Route estimate
+# --------------------------------------------------------------------------
+
+# Global routes serve only as an estimate of congestion and wire delay, so
+# this comes after the database is written. Each entry of the congestion
+# report is one gcell edge over its capacity.
+proc report_route_estimate {stage} {
+  set congestion $::layout_dir/reports/${stage}_congestion.rpt
+  file delete $congestion
+  global_route -allow_congestion -verbose -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+
+  set congested_edges 0
+  if {[file exists $congestion]} {
+    set file [open $congestion]
+    set congested_edges [regexp -all -line {^violation type} [read $file]]
+    close $file
+  }
+
+  set figures [list \
+    congested_edges $congested_edges \
+    wns_routed_ps   [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
+    tns_routed_ps   [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]]
+
+  set report [open $::layout_dir/reports/$stage.txt a]
+  foreach {name value} $figures {
+    puts [format "%-16s %s" $name $value]
+    puts $report [format "%-16s %s" $name $value]
+  }
+  close $report
+}
