@@ -41,7 +41,7 @@
   "model": "model/wfu_ref_pkg.sv",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wfu_func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/wfu_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
