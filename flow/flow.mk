@@ -1,5 +1,5 @@
 # ==========================================================================
-# flow.mk: layout stages from floorplan to detailed placement
+# flow.mk: layout stages, final layout, hand-off views and ECO
 # ==========================================================================
 
 THREADS      ?= 4
@@ -8,11 +8,27 @@ LAYOUT_DIR   ?= build/wfu
 NETLIST      ?= build/wfu/synth/wfu_synth.v
 MACRO_LIST   ?= build/wfu/macros/macro_list.txt
 SDC_FUNC     ?= constraints/wfu_func.sdc
+SDC_SHIFT    ?= constraints/wfu_shift.sdc
 RTL_DIR      ?= rtl
 LIMITS       ?= signoff/wfu.limits.toml
 OPENROAD     ?= openroad
 
-export THREADS PLATFORM_DIR LAYOUT_DIR NETLIST MACRO_LIST SDC_FUNC RTL_DIR LIMITS
+export THREADS PLATFORM_DIR LAYOUT_DIR NETLIST MACRO_LIST SDC_FUNC SDC_SHIFT RTL_DIR LIMITS
+
+# Stages behind the clock tree time both corners and both modes in one
+# session. Views and checks take one corner or mode a session.
+CORNERS        ?= slow fast
+VIEW_CORNERS   ?= slow typical fast
+MODES          ?= func shift
+FINAL_DIR      ?= $(LAYOUT_DIR)/final
+VIEW_DIR       ?= $(LAYOUT_DIR)/views
+FINAL_DEF      ?= $(FINAL_DIR)/wfu_final.def
+FINAL_GDS      ?= $(FINAL_DIR)/wfu_final.gds
+FINAL_NETLIST  ?= $(FINAL_DIR)/wfu_final.v
+ECO_PARASITICS ?= build/signoff/wfu/parasitics
+KLAYOUT        ?= klayout
+
+export CORNERS MODES ECO_PARASITICS
 
 # --------------------------------------------------------------------------
 # Stage runner
@@ -26,6 +42,15 @@ define run_stage
 	$(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || \
 	  { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; echo "$(1) failed"; exit 1; }; \
 	echo "$(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# The same for a script that writes views or checks: $(call run_script,SCRIPT,LOG,SETTINGS)
+define run_script
+	@mkdir -p $(LAYOUT_DIR)/logs $(VIEW_DIR)
+	@start=$$(date +%s); \
+	$(3) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || \
+	  { tail -n 30 $(LAYOUT_DIR)/logs/$(2).log; echo "$(2) failed"; exit 1; }; \
+	echo "$(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
 LAYOUT_COMMON := flow/kit.tcl $(MACRO_LIST) $(SDC_FUNC)
@@ -55,6 +80,47 @@ $(LAYOUT_DIR)/6_global_place.odb: flow/6_global_place.tcl $(LAYOUT_DIR)/5_scan.o
 $(LAYOUT_DIR)/7_detailed_place.odb: flow/7_detailed_place.tcl $(LAYOUT_DIR)/6_global_place.odb
 	$(call run_stage,7_detailed_place)
 
+$(LAYOUT_DIR)/8_clock_tree.odb: flow/8_clock_tree.tcl $(LAYOUT_DIR)/7_detailed_place.odb
+	$(call run_stage,8_clock_tree)
+
+$(LAYOUT_DIR)/9_repair.odb: flow/9_repair.tcl $(LAYOUT_DIR)/8_clock_tree.odb
+	$(call run_stage,9_repair)
+
+# The stage fails on overflow, after writing its database and report.
+$(LAYOUT_DIR)/10_global_route.odb: flow/10_global_route.tcl $(LAYOUT_DIR)/9_repair.odb
+	$(call run_stage,10_global_route)
+
+$(LAYOUT_DIR)/11_detailed_route.odb: flow/11_detailed_route.tcl $(LAYOUT_DIR)/10_global_route.odb
+	$(call run_stage,11_detailed_route)
+
+$(LAYOUT_DIR)/12_finish.odb: flow/12_finish.tcl $(LAYOUT_DIR)/11_detailed_route.odb
+	$(call run_stage,12_finish)
+
+# The finishing stage writes the DEF and the netlist beside its database,
+# so rules that read them depend on the database.
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/12_finish.odb
+
+# --------------------------------------------------------------------------
+# Final GDS
+# --------------------------------------------------------------------------
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology
+# file is written there. The kit has no layout of fakeram_256x64, which
+# stays an empty cell: a black box with its pins in the DEF.
+$(FINAL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(MACRO_LIST)
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FINAL_DIR)
+
+$(FINAL_GDS): $(LAYOUT_DIR)/12_finish.odb $(FINAL_DIR)/klayout.lyt
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz \
+	  -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) -rd in_files='$(CELL_GDS)' \
+	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 || \
+	  { tail -n 30 $(LAYOUT_DIR)/logs/gds.log; echo "gds failed"; exit 1; }; \
+	echo "gds done in $$(( $$(date +%s) - start )) s"
+
 # Pictures are drawn by OpenROAD itself from the DEF, offscreen. A picture
 # that cannot be drawn is only a warning there, so make looks for the file.
 $(LAYOUT_DIR)/7_detailed_place.png: flow/picture.tcl $(LAYOUT_DIR)/7_detailed_place.odb
@@ -66,11 +132,64 @@ $(LAYOUT_DIR)/7_detailed_place.png: flow/picture.tcl $(LAYOUT_DIR)/7_detailed_pl
 	test -s $@ || { tail -n 30 $(LAYOUT_DIR)/logs/picture.log; echo "picture failed"; exit 1; }; \
 	echo "picture done in $$(( $$(date +%s) - start )) s"
 
+# The routed picture shows the signal wires over the cells.
+$(FINAL_DIR)/wfu_final.png: flow/picture.tcl $(LAYOUT_DIR)/12_finish.odb
+	@rm -f $@
+	@start=$$(date +%s); \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_final.log 2>&1 || \
+	  { tail -n 30 $(LAYOUT_DIR)/logs/picture_final.log; echo "picture failed"; exit 1; }; \
+	test -s $@ || { tail -n 30 $(LAYOUT_DIR)/logs/picture_final.log; echo "picture failed"; exit 1; }; \
+	echo "picture done in $$(( $$(date +%s) - start )) s"
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# Timing models are written from constraints without the driving cell.
+$(LAYOUT_DIR)/timing_model.sdc: $(SDC_FUNC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/wfu_%.lib $(VIEW_DIR)/wfu_%.spef: flow/views_timing.tcl $(LAYOUT_DIR)/12_finish.odb $(LAYOUT_DIR)/timing_model.sdc
+	$(call run_script,views_timing,views_$*,VIEW_CORNER=$* SDC_FUNC=$(LAYOUT_DIR)/timing_model.sdc)
+
+$(VIEW_DIR)/wfu_%.sdc: flow/views_sdc.tcl $(LAYOUT_DIR)/12_finish.odb constraints/wfu_%.sdc
+	$(call run_script,views_sdc,views_$*,VIEW_MODE=$*)
+
+$(VIEW_DIR)/wfu.lef: flow/views_abstract.tcl $(LAYOUT_DIR)/12_finish.odb
+	$(call run_script,views_abstract,views_abstract,)
+
+$(VIEW_DIR)/wfu.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/wfu.v: $(LAYOUT_DIR)/12_finish.odb
+	@mkdir -p $(@D)
+	cp $(FINAL_NETLIST) $@
+
+$(VIEW_DIR)/macro_list.txt: $(MACRO_LIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEWS := $(VIEW_DIR)/wfu.gds $(VIEW_DIR)/wfu.lef $(VIEW_DIR)/wfu.v $(VIEW_DIR)/macro_list.txt \
+         $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wfu_$(corner).lib $(VIEW_DIR)/wfu_$(corner).spef) \
+         $(foreach mode,$(MODES),$(VIEW_DIR)/wfu_$(mode).sdc)
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+
+# A repair round on the routed block, with sign-off's parasitics where a
+# sign-off run left them.
+$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_DIR)/12_finish.odb
+	$(call run_stage,eco)
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 
 .PHONY: layout-floorplan layout-global-place layout-place layout-picture layout-check
+.PHONY: layout-clock-tree layout-route layout-final layout-views layout-eco layout-clock-check
 
 layout-floorplan: $(LAYOUT_DIR)/5_scan.odb
 
@@ -80,9 +199,29 @@ layout-place: $(LAYOUT_DIR)/7_detailed_place.odb $(LAYOUT_DIR)/7_detailed_place.
 
 layout-picture: $(LAYOUT_DIR)/7_detailed_place.png
 
+layout-clock-tree: $(LAYOUT_DIR)/8_clock_tree.odb
+
+layout-route: $(LAYOUT_DIR)/11_detailed_route.odb
+
+layout-final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/wfu_final.png
+
+layout-views: layout-final $(VIEWS)
+
+layout-eco: $(LAYOUT_DIR)/eco.odb
+
 # The check reads the legal placement: cells of a global placement may
 # still stand in the channel keep-outs.
 CHECK_DB ?= $(LAYOUT_DIR)/7_detailed_place.odb
 
 layout-check: $(CHECK_DB)
 	@CHECK_DB=$(CHECK_DB) $(PNR) flow/checks/floorplan.tcl
+
+# Insertion delay, skew and slew of the core clock, one corner a session
+CLOCK_CHECK_DB ?= $(LAYOUT_DIR)/12_finish.odb
+
+layout-clock-check: $(CLOCK_CHECK_DB)
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  CHECK_DB=$(CLOCK_CHECK_DB) CHECK_CORNER=$$corner $(PNR) flow/checks/clock_tree.tcl || failed=1; \
+	done; \
+	exit $$failed

@@ -1,5 +1,5 @@
 # ==========================================================================
-# kit.tcl: kit paths, slow-corner views and wire values
+# kit.tcl: kit paths, corner views and wire values
 # ==========================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
@@ -43,18 +43,37 @@ proc macro_views {kind} {
 }
 
 # --------------------------------------------------------------------------
-# Libraries at the slow corner
+# Libraries by corner
 # --------------------------------------------------------------------------
 
-# Liberty must be read ahead of the netlist or the database.
-proc read_libraries {} {
-  foreach threshold {LVT RVT SLVT} {
-    foreach liberty [glob $::platform_dir/lib/NLDM/asap7sc7p5t_*_${threshold}_SS_nldm_2*.lib*] {
-      read_liberty $liberty
-    }
+# Liberty must be read ahead of the netlist or the database. A session
+# holds the slow corner unless told otherwise. The macro's view is typical
+# only and serves every corner. Some cell groups stand under two issue
+# names, one a link to the other, so each group is named by its issue.
+set corner_tags    {slow SS typical TT fast FF}
+set cell_libraries {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set corner_liberty {}
+
+proc read_libraries {{corners slow}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach liberty [macro_views lib] {
-    read_liberty $liberty
+  foreach corner $corners {
+    set scene {}
+    if {[llength $corners] > 1} {
+      set scene [list -corner $corner]
+    }
+    set tag [dict get $::corner_tags $corner]
+    set files {}
+    foreach threshold {LVT RVT SLVT} {
+      foreach {group issue} $::cell_libraries {
+        lappend files [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${threshold}_${tag}_nldm_${issue}.lib*]
+      }
+    }
+    foreach liberty [concat $files [macro_views lib]] {
+      read_liberty {*}$scene $liberty
+      dict lappend ::corner_liberty $corner $liberty
+    }
   }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 }
@@ -63,10 +82,35 @@ proc read_libraries {} {
 # Constraints, wire values and routing layers
 # --------------------------------------------------------------------------
 
-# The kit gives M8 and M9 no resistance, which stops the grid analysis.
-# The values are those of the kit's extraction rules.
-proc read_constraints {} {
-  read_sdc $::env(SDC_FUNC)
+# Each mode reads its own file, named by SDC_FUNC, SDC_SHIFT and so on.
+# The first mode keeps the session's scenes, and every further mode gets
+# one scene a corner, so that repairs see all modes at once. Behind the
+# tree every mode's clocks are propagated.
+proc read_constraints {{modes func}} {
+  set first [lindex $modes 0]
+  if {[llength $modes] == 1} {
+    read_sdc $::env(SDC_[string toupper $first])
+  } else {
+    read_sdc -mode $first $::env(SDC_[string toupper $first])
+    foreach mode [lrange $modes 1 end] {
+      set_mode $mode
+      dict for {corner files} $::corner_liberty {
+        define_scene ${mode}_$corner -mode $mode -liberty $files
+      }
+      read_sdc -mode $mode $::env(SDC_[string toupper $mode])
+    }
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach mode [lreverse $modes] {
+      if {[llength $modes] > 1} {
+        set_mode $mode
+      }
+      set_propagated_clock [all_clocks]
+    }
+  }
+
+  # The kit gives M8 and M9 no resistance, which stops the grid analysis.
+  # The values are those of the kit's extraction rules.
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
@@ -76,6 +120,31 @@ proc read_constraints {} {
 # --------------------------------------------------------------------------
 # Stage figures
 # --------------------------------------------------------------------------
+
+# SLVT cells are held to the specification's share of all cells. Stages
+# that repair stop when the share passes it.
+set slvt_cap 35.0
+
+proc slvt_share {} {
+  set cells 0
+  set slvt  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller]} {
+      incr cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+proc check_slvt_share {} {
+  if {[slvt_share] > $::slvt_cap} {
+    error [format "SLVT share %.2f%% over the cap of %.0f%%" [slvt_share] $::slvt_cap]
+  }
+}
 
 # Utilization counts cells, taps and macros over the core, as sign-off does.
 proc report_stage {stage} {
@@ -105,8 +174,10 @@ proc report_stage {stage} {
     macro_area_um2 [format %.1f $macro_area] \
     core_area_um2  [format %.1f $core_area] \
     utilization    [format %.2f $utilization] \
+    slvt_pct       [format %.2f [slvt_share]] \
     wns_ps         [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
-    tns_ps         [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]]
+    tns_ps         [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+    hold_ps        [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]]
 
   file mkdir $::layout_dir/reports
   set report [open $::layout_dir/reports/$stage.txt w]

@@ -1,5 +1,5 @@
 # ==========================================================================
-# picture.tcl: layout picture of a placed design
+# picture.tcl: layout picture of a placed or routed design
 # ==========================================================================
 
 source flow/kit.tcl

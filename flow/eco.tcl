@@ -1,0 +1,153 @@
+# ==========================================================================
+# eco.tcl: timing repair round on the routed block
+# ==========================================================================
+
+source flow/kit.tcl
+read_libraries $::env(CORNERS)
+read_db $layout_dir/12_finish.odb
+
+set ::clock_tree_built 1
+read_constraints $::env(MODES)
+
+set block   [ord::get_db_block]
+set eco_dir $layout_dir/eco
+file mkdir $eco_dir
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+# Sign-off's own parasitics are used where a sign-off run left them, one
+# file a corner under the kit's corner name. Otherwise the routed wires
+# are extracted here.
+set spef_dir $::env(ECO_PARASITICS)
+set spef_files {}
+foreach corner $::env(CORNERS) {
+  set spef $spef_dir/[dict get $corner_tags $corner].spef
+  if {[file exists $spef]} {
+    lappend spef_files $corner $spef
+  }
+}
+if {[llength $spef_files] == 2 * [llength $::env(CORNERS)]} {
+  foreach {corner spef} $spef_files {
+    read_spef -corner $corner $spef
+  }
+  puts "parasitics      sign-off's, from $spef_dir"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  puts "parasitics      extracted here, none complete in $spef_dir"
+}
+
+report_stage eco_start
+
+# --------------------------------------------------------------------------
+# Cells before the edit
+# --------------------------------------------------------------------------
+
+# Each cell's master and place, and the nets on its pins
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+
+set before {}
+set nets_before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+  dict set nets_before [$inst getName] [lmap iterm [$inst getITerms] {
+    expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]
+}
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+check_slvt_share
+
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+set locked  {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# --------------------------------------------------------------------------
+# Touched nets
+# --------------------------------------------------------------------------
+
+# A net is touched when a cell on it is new, resized, moved or removed.
+# Its wires go, and the router draws them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+dict for {name nets} $nets_before {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net $nets {
+      if {$net ne ""} {
+        dict set touched $net 1
+      }
+    }
+  }
+}
+
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco cells       [llength $changed] new or resized, [dict size $touched] nets touched, $destroyed wires removed"
+
+global_route -end_incremental
+
+# --------------------------------------------------------------------------
+# Routing, fill and supplies
+# --------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc           $eco_dir/eco_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -verbose              1
+
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+write_db      $layout_dir/eco.odb
+write_def     $eco_dir/wfu_eco.def
+write_verilog -remove_cells $fillers $eco_dir/wfu_eco.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_stage eco

@@ -1,0 +1,19 @@
+# ==========================================================================
+# views_sdc.tcl: constraints of one mode as the routed block reads them
+# ==========================================================================
+
+source flow/kit.tcl
+
+# Setup is read at the slow corner and hold at both, with extracted wires.
+# The written file names the reference registers of the port budgets, so
+# it stands without the procedure that chose them.
+set mode $::env(VIEW_MODE)
+read_libraries {slow fast}
+read_db $layout_dir/12_finish.odb
+
+set ::clock_tree_built 1
+read_constraints $mode
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+write_sdc $layout_dir/views/wfu_$mode.sdc
+report_stage views_$mode
