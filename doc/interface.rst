@@ -29,7 +29,7 @@ layout use the values below.
      - Value
      - Meaning
    * - ``OPEN_WARPS``
-     - 3
+     - 2
      - warps open in the packer at one time, over both slots
    * - ``RETEST_CREDITS``
      - 8

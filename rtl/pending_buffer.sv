@@ -74,8 +74,10 @@ module pending_buffer
   logic [8:0]  request_index [2];
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      read_on_bank[b] = request_valid[b / 2] && request_index[b / 2][0] == 1'(b % 2);
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        read_on_bank[{1'(s), 1'(p)}] = request_valid[s] && request_index[s][0] == 1'(p);
+      end
     end
   end
 
@@ -87,12 +89,16 @@ module pending_buffer
   assign write1_index = tail[quad1_slot][8:0] + 9'(write0_valid && quad0_slot == quad1_slot);
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      load_from0[b] = write0_valid && quad0_slot == 1'(b / 2) && write0_index[0] == 1'(b % 2);
-      load_from1[b] = write1_valid && quad1_slot == 1'(b / 2) && write1_index[0] == 1'(b % 2);
-      buffer_gate_enable[b] = bank_ready[b]
-                            && ((quad0_present && quad0_slot == 1'(b / 2) && tail_parity[b / 2] == 1'(b % 2))
-                             || (quad1_present && quad1_slot == 1'(b / 2)));
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < 2; p++) begin
+        logic [1:0] bank;
+        bank = {1'(s), 1'(p)};
+        load_from0[bank] = write0_valid && quad0_slot == 1'(s) && write0_index[0] == 1'(p);
+        load_from1[bank] = write1_valid && quad1_slot == 1'(s) && write1_index[0] == 1'(p);
+        buffer_gate_enable[bank] = bank_ready[bank]
+                                 && ((quad0_present && quad0_slot == 1'(s) && tail_parity[s] == 1'(p))
+                                  || (quad1_present && quad1_slot == 1'(s)));
+      end
     end
   end
 
@@ -177,13 +183,15 @@ module pending_buffer
   logic [127:0] bank_rdata [4];
 
   for (genvar b = 0; b < 4; b++) begin : banks
+    localparam logic [1:0] BANK = 2'(b);
+
     logic       bank_ce;
     logic       bank_we;
     logic [7:0] bank_addr;
 
     assign bank_ce   = read_on_bank[b] | buffer_valid[b];
     assign bank_we   = ~read_on_bank[b];
-    assign bank_addr = read_on_bank[b] ? request_index[b / 2][8:1] : buffer_index[b][8:1];
+    assign bank_addr = read_on_bank[b] ? request_index[BANK[1]][8:1] : buffer_index[b][8:1];
 
     sram_256x64 low_half (
       .clk   (clk),
@@ -208,13 +216,13 @@ module pending_buffer
   // Prefetch reads
   // --------------------------------------------------------------------------
 
-  logic [1:0] landing_valid;
-  logic [1:0] landing_parity;
-  logic [1:0] landing_late;
-  logic [1:0] prefetch_count [2];
-  logic [1:0] prefetch_write [2];
-  logic [1:0] prefetch_read  [2];
-  logic [1:0] read_start;
+  logic [1:0]          landing_valid;
+  logic [1:0]          landing_parity;
+  logic [1:0]          landing_late;
+  logic [1:0]          prefetch_count [2];
+  logic [PREFETCH-1:0] prefetch_write [2];
+  logic [PREFETCH-1:0] prefetch_read  [2];
+  logic [1:0]          read_start;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -269,7 +277,7 @@ module pending_buffer
 
       clock_gate entry_gate (
         .clk         (clk),
-        .enable      (landing_valid[s] && prefetch_write[s] == 2'(e)),
+        .enable      (landing_valid[s] && prefetch_write[s][e]),
         .test_enable (test_enable),
         .rst_n       (rst_n),
         .gclk        (entry_clk)
@@ -292,15 +300,15 @@ module pending_buffer
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         prefetch_count[s] <= '0;
-        prefetch_write[s] <= '0;
-        prefetch_read[s]  <= '0;
+        prefetch_write[s] <= PREFETCH'(1);
+        prefetch_read[s]  <= PREFETCH'(1);
       end else begin
         prefetch_count[s] <= prefetch_count[s] + 2'(landing_valid[s]) - 2'(head_pop[s]);
         if (landing_valid[s]) begin
-          prefetch_write[s] <= (prefetch_write[s] == 2'(PREFETCH - 1)) ? 2'd0 : prefetch_write[s] + 2'd1;
+          prefetch_write[s] <= {prefetch_write[s][PREFETCH-2:0], prefetch_write[s][PREFETCH-1]};
         end
         if (head_pop[s]) begin
-          prefetch_read[s] <= (prefetch_read[s] == 2'(PREFETCH - 1)) ? 2'd0 : prefetch_read[s] + 2'd1;
+          prefetch_read[s] <= {prefetch_read[s][PREFETCH-2:0], prefetch_read[s][PREFETCH-1]};
         end
       end
     end
@@ -308,7 +316,7 @@ module pending_buffer
     assign head_valid[s] = prefetch_count[s] != 2'd0;
   end
 
-  // heads, selected by the read pointer
+  // heads, selected by the one-hot read pointer
   entry_t head_entry [2];
 
   always_comb begin
@@ -316,10 +324,8 @@ module pending_buffer
       head_entry[s] = '0;
       head_late[s]  = 1'b0;
       for (int e = 0; e < PREFETCH; e++) begin
-        if (prefetch_read[s] == 2'(e)) begin
-          head_entry[s] = prefetch_entry[s][e];
-          head_late[s]  = prefetch_late[s][e];
-        end
+        head_entry[s] = head_entry[s] | ({$bits(entry_t){prefetch_read[s][e]}} & prefetch_entry[s][e]);
+        head_late[s]  = head_late[s] | (prefetch_read[s][e] & prefetch_late[s][e]);
       end
     end
   end

@@ -227,10 +227,8 @@ module ring_sync (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       snapshot_request <= 1'b0;
-    end else if (snapshot_launch) begin
-      snapshot_request <= 1'b1;
-    end else if (snapshot_acknowledge_synced) begin
-      snapshot_request <= 1'b0;
+    end else begin
+      snapshot_request <= snapshot_launch || (snapshot_request && !snapshot_acknowledge_synced);
     end
   end
 

@@ -61,8 +61,12 @@ module scoreboard (
       middle[i] = (position[5:3] == 3'(i));
       low[i]    = (position[2:0] == 3'(i));
     end
-    for (int i = 0; i < POSITIONS; i++) begin
-      decode[i] = high[i / 64] & middle[(i / 8) % 8] & low[i % 8];
+    for (int h = 0; h < 8; h++) begin
+      for (int m = 0; m < 8; m++) begin
+        for (int l = 0; l < 8; l++) begin
+          decode[{3'(h), 3'(m), 3'(l)}] = high[h] & middle[m] & low[l];
+        end
+      end
     end
   endfunction
 
@@ -250,17 +254,13 @@ module scoreboard (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < POSITIONS; i++) begin
-        late_count[i]    <= '0;
-        pending_count[i] <= '0;
-        bound[i]         <= '0;
-      end
+      late_count    <= '{default: '0};
+      pending_count <= '{default: '0};
+      bound         <= '{default: '0};
     end else begin
-      for (int i = 0; i < POSITIONS; i++) begin
-        late_count[i]    <= late_next[i];
-        pending_count[i] <= pending_next[i];
-        bound[i]         <= bound_next[i];
-      end
+      late_count    <= late_next;
+      pending_count <= pending_next;
+      bound         <= bound_next;
     end
   end
 

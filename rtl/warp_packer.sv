@@ -5,7 +5,7 @@
 module warp_packer
   import wfu_pkg::*;
 #(
-  parameter int OPEN_WARPS = 3
+  parameter int OPEN_WARPS = OPEN_WARPS_DEFAULT
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -46,7 +46,8 @@ module warp_packer
 
   // Four entries that shift toward the head, with a registered room flag for
   // two, so the intake never waits on this cycle's placement.
-  lane_t      queue_entry [4];
+  lane_t      queue_entry   [4];
+  lane_t      queue_shifted [4];
   logic [2:0] queue_count;
   logic [1:0] queue_pop;
   logic [2:0] queue_kept;
@@ -54,6 +55,19 @@ module warp_packer
 
   assign queue_kept       = queue_count - 3'(queue_pop);
   assign queue_count_next = queue_kept + 3'(direct0_valid) + 3'(direct1_valid);
+
+  // at most two entries leave in a cycle
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] index;
+      index = 2'(k);
+      case (queue_pop)
+        2'd0:    queue_shifted[k] = queue_entry[index];
+        2'd1:    queue_shifted[k] = queue_entry[index + 2'd1];
+        default: queue_shifted[k] = queue_entry[index + 2'd2];
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,10 +80,8 @@ module warp_packer
       queue_count <= queue_count_next;
       direct_room <= queue_count_next <= 3'd2;
       for (int k = 0; k < 4; k++) begin
-        logic [2:0] source;
-        source = 3'(k) + 3'(queue_pop);
         if (3'(k) < queue_kept) begin
-          queue_entry[k] <= queue_entry[source[1:0]];
+          queue_entry[k] <= queue_shifted[k];
         end else if (3'(k) == queue_kept) begin
           queue_entry[k] <= direct0_valid ? direct0_lane : direct1_lane;
         end else if (3'(k) == queue_kept + 3'd1) begin
@@ -262,6 +274,7 @@ module warp_packer
     logic [N-1:0] allowed;
     logic [N-1:0] target;
     logic [N-1:0] open_now;
+    logic [N-1:0] next_free;
     logic [2:0]   open_total;
     logic         stopped;
 
@@ -327,10 +340,16 @@ module warp_packer
             open_now = open_now & ~forced_close;
             room_now = room_now & ~forced_close;
           end
+          // no more than two allocations come before the last candidate
+          case (allocations)
+            2'd0:    next_free = fresh[0];
+            2'd1:    next_free = fresh[1];
+            default: next_free = fresh[2];
+          endcase
           if (3'(allocations) < free_count) begin
             placed[q]      = 1'b1;
-            placed_into[q] = fresh[allocations];
-            allocated      = allocated | fresh[allocations];
+            placed_into[q] = next_free;
+            allocated      = allocated | next_free;
             allocations    = allocations + 2'd1;
             open_now       = open_now | placed_into[q];
           end else begin

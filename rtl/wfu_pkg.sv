@@ -6,7 +6,7 @@ package wfu_pkg;
 
   // sizes
   localparam int RETEST_CREDITS_DEFAULT = 8;
-  localparam int OPEN_WARPS_DEFAULT     = 3;
+  localparam int OPEN_WARPS_DEFAULT     = 2;
   localparam int TABLE_ENTRIES          = 32;
   localparam int POSITIONS              = 512;
   localparam int LATE_LIMIT             = 15;
