@@ -15,8 +15,9 @@ failing case were kept, and no requirement was eased. Rows R1 to R16 come from
 the review of the plan. Rows S1 to S5 come from a second review of the changed
 plan, whose fixes are part of the WFU Interface Specification and the WFU Block
 Specification. The table below gives each failing case, its severity, the fix
-or the reason for none, and the run or check that covers it. Runs are named
-after their testbench arguments.
+or the reason for none, and the run or check that covers it. Bench runs are
+named by their ``test`` argument, and synthesis and layout runs by the number
+of their run record.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ after their testbench arguments.
        quads made stale in transit (now by the per-position bound of S4). A
        late quad behind held quads is queued in the FIFO and released in order
        without a re-test. No intake stall waits for a quad behind the intake.
-     - message model, ``test=hazards``
+     - message model, ``hazards``, ``model_cases``
    * - R2
      - With tiles of four to six quads, a tile's last warp waited for the
        32-cycle flush before its slot could drain, and the intake ran at 0.25
@@ -45,7 +46,7 @@ after their testbench arguments.
      - high
      - A slot's warps close as soon as its tile has ended, its FIFO is empty
        and its P counts are zero (slot reuse changed further by S5).
-     - ``test=workload``
+     - ``workload``, ``stream``, ``tiles``
    * - R3
      - A survivor placed at a position and a new quad held there in the same
        cycle made two P updates, of which one was lost. P then fell to zero
@@ -53,8 +54,9 @@ after their testbench arguments.
      - high
      - Everything from the replay side passes one in-order stage that makes at
        most one P decrement a cycle, merged with the intake increments and
-       forwarded into the intake decision.
-     - pipeline model, ``test=hazards``
+       forwarded into the intake decision. The decrement is made one cycle
+       after placement, which only makes P conservative.
+     - pipeline model, ``hazards``
    * - R4
      - Two quads held at one position were re-tested in consecutive cycles.
        The second result came back first, its quad took an older warp, and the
@@ -62,7 +64,7 @@ after their testbench arguments.
      - high
      - A head is not issued while an earlier quad at its position is out for
        re-test.
-     - ``test=results``
+     - message model, ``results``, ``replay``, ``model_cases``
    * - R5
      - With bank writes winning, a burst of held quads into the slot being
        replayed kept its head out of the prefetch register for up to 256
@@ -71,7 +73,7 @@ after their testbench arguments.
      - The prefetch read wins while its slot's prefetch has room. The losing
        write stays in its bank's write buffer for the next cycle, and the
        intake waits for it.
-     - ``test=replay``
+     - ``replay``, ``workload``
    * - R6
      - Credits returned while the core reset was still being synchronized were
        lost for good. A retire of a quad from before a reset drove L from 0 to
@@ -80,14 +82,14 @@ after their testbench arguments.
      - ``rst_n`` is the partition reset shared with the neighbours. The credit
        count resets to ``RETEST_CREDITS``. A retire at L = 0 and a result
        without a matching waiting entry are dropped, counted and flagged.
-     - ``test=core_reset``
+     - ``core_reset``, ``results``, ``ring``
    * - R7
      - ``rast_ready`` stayed high on the edge after ``rst_n`` fell, because its
        flop resets synchronously, and the beat taken on that edge was lost.
      - medium
      - ``rast_ready``, ``warp_valid`` and ``dep_retest_valid`` are ANDed after
-       their flops with the reset pin.
-     - ``test=core_reset``
+       their flops with the synchronized reset, which falls with the pin.
+     - ``core_reset``, ``hazards``, ``random``
    * - R8
      - The in-flight table's valid bits sat behind a clock gate that no write
        opened during reset. From an all-ones start the table stayed full and
@@ -95,7 +97,8 @@ after their testbench arguments.
      - medium
      - Every clock gate wrapper ORs its domain's synchronized reset into the
        enable.
-     - four-state reset check, gate-level runs from random and all-ones starts
+     - ``core_reset`` and every run's first reset, on RTL and on the
+       netlists at sign-off
    * - R9
      - A repeated result matched a freed entry that still held its sequence
        number, so the survivor was placed twice and P wrapped.
@@ -104,14 +107,14 @@ after their testbench arguments.
        sequence number, and is otherwise dropped, counted and flagged. A lost
        result is not recovered except by reset, because the depth unit must
        never lose one and a reissue path would add a second ordering hazard.
-     - ``test=results``
+     - ``results``, ``replay``, ``backpressure``
    * - R10
      - Eight errors in eight core cycles advanced a ring-domain counter by one,
        because each crossing took about 18 core cycles.
      - medium
      - Events are counted in the core domain with saturating counters, and a
        value crosses as held data on a snapshot handshake.
-     - ``test=ring``
+     - ``ring``
    * - R11
      - Measured from the clearing retire, a burst of two retires a cycle queued
        heads behind one another, so the latency figure grew with the burst
@@ -120,40 +123,43 @@ after their testbench arguments.
      - The figure is measured on isolated clears, with the head at the front,
        a credit and tag free and no other head waiting. Queueing delay is
        reported separately.
-     - ``test=replay``
+     - ``workload``, ``replay``
    * - R12
      - The outline was sized before the scan flops were swapped in. About
        9,000 flops growing by 0.073 um2 each would start placement at about
        55% against 52%.
      - medium
-     - The outline is sized with every flop counted as ``SDFHx1``, about
-       199 x 124 um before RTL freeze.
-     - floorplan check (utilization)
+     - The outline is sized from the synthesized netlist with every flop
+       counted as ``SDFHx1``. The first estimate was 199 x 124 um, and the
+       real cell area gives a core of about 236 x 147 um.
+     - floorplan check (utilization), run 02
    * - R13
      - With 8 um channels the macro row needed 25 + 8 x 16.72 + 4 x 8 + 3 x 1 =
        193.76 um in a 193 um core.
      - medium
      - Channels of 6 um (384 tracks for 278 pins), a row of 186 um, and a
-       check at RTL freeze that the core is at least 5 um wider.
-     - floorplan check (macro placement)
+       check that the core is at least 5 um wider. The 236 um core leaves
+       about 50 um, and slot 1 stands against the east edge.
+     - floorplan check (macro placement), run 02
    * - R14
      - Tapping the macro clock 40 ps early used half the 80 ps skew target and
        left 40 ps for every register, where a comparable tree on this kit has
        measured 84 ps.
      - high
-     - The macro clock pins join the tree at the registers' latency, and macro
-       hold is met with up to 1,800 hold buffers above the channels.
-     - skew and insertion check
+     - The macro clock pins join the tree at the registers' latency, and hold
+       is repaired in both modes. Run 04 needed about 6,200 hold buffers,
+       mostly on scan links, and measured 26.1 ps of skew.
+     - clock tree check, run 04
    * - R15
      - From the south-west root, a 179 um LVT trunk in three stages (about
        108 ps) and four buffer levels with a clock gate below it (about
        235 ps) gave about 361 ps with derating, against 350 ps.
      - high
-     - SLVT clock buffers and gates, a trunk ending in an H-tree of four to
-       eight taps so that each local tree spans 50 um or less, clock wires
-       estimated at the resistance of M5, budgets of 120 ps for the trunk and
-       200 ps below it.
-     - skew and insertion check, trunk and local figures
+     - SLVT clock buffers and gates, clock wires estimated at the resistance
+       of M5, and root nets at double width and spacing. The planned trunk
+       and H-tree gave 498 ps and was replaced by the tree builder's own tree
+       from the corner, which gave 268.5 ps in run 04.
+     - clock tree check, runs 03 and 04
    * - R16
      - (1,250 - 30) x 0.95 = 1,159 ps of logic left out the 100 to 120 ps of
        the scan flop, so the scoreboard's 21 levels (about 940 ps) keep only
@@ -162,8 +168,7 @@ after their testbench arguments.
      - The logic budget is 1,040 ps. Quad 1's candidate counts are computed in
        parallel with quad 0's read, write enables are gated at the
        predecoder, and the scoreboard is the first user of SLVT.
-     - placed timing at SS after the first synthesis, recorded in the runs
-       table
+     - placed timing at SS, runs 02 and 04
    * - S1
      - Re-test requests did not say which tile they belong to. A depth unit
        already testing tile 9 in slot 0 re-tested a held quad of tile 7
@@ -172,7 +177,7 @@ after their testbench arguments.
      - Request bits 127:116 carry the slot's tile index in place of primitive
        bits 19:8. The in-flight table keeps the full primitive index for the
        survivor.
-     - ``test=tiles``
+     - ``tiles``
    * - S2
      - The depth write of a passing re-test did not make quads in transit
        stale. A later quad at that position, early-tested before the write,
@@ -180,7 +185,7 @@ after their testbench arguments.
      - high
      - New port ``dep_result_sequence``. An accepted result with a non-zero
        mask sets the position's stale bound, no later than its P decrement.
-     - ``test=hazards``
+     - pipeline model, ``hazards``
    * - S3
      - Releasing queued late quads could wrap the 4-bit L count after sixteen
        releases at one position, and an early quad then passed late quads that
@@ -188,16 +193,19 @@ after their testbench arguments.
      - high
      - A late head is released only while L, counting releases on their way,
        is below 15.
-     - ``test=hazards``
+     - ``hazards``, ``model_cases``
    * - S4
      - A few late quads filled the 16-entry retire window, whose overflow bound
        then marked every early quad stale, so replay limited the intake to one
        quad a cycle.
      - medium
-     - A stale bound per position, 4 bits (the sequence number rounded up to a
-       multiple of 256) and a live bit, which expires once the intake has
-       passed it. The throughput run adds late quads at other positions.
-     - ``test=workload``
+     - A stale bound per position, stored as a 3-bit distance in blocks of
+       256 sequence numbers ahead of the intake's block, with 0 for expired.
+       Every distance falls by one as the intake's block steps, and two bounds
+       at one position in one cycle combine by bitwise OR, which is never
+       below the later one. The throughput run adds late quads at other
+       positions.
+     - ``workload``, ``hazards``
    * - S5
      - The slot reuse rule stalled three-quad tiles that alternate between the
        slots, so 2.0 quads a cycle could not be sustained.
@@ -206,7 +214,7 @@ after their testbench arguments.
        warp, and warps are matched by tile. A slot's next tile starts once the
        slot holds no quad of the previous tile, without waiting for its warps
        to leave.
-     - ``test=workload``, ``test=tiles``
+     - ``workload``, ``stream``, ``tiles``
 
 2. Not Adopted
 ==============

@@ -19,8 +19,9 @@ Every core port is sampled and driven on the rising edge of ``clk``. The ring
 ports are sampled and driven on the rising edge of ``ring_clk``. The two clocks
 are asynchronous to each other.
 
-Two parameters set sizes that are visible at the ports. The bench and the
-layout use the values below.
+The values below set sizes that are visible at the ports. ``OPEN_WARPS`` and
+``RETEST_CREDITS`` are parameters of ``wfu``, and the bench and the layout use
+the values given.
 
 .. list-table::
    :header-rows: 1
@@ -480,8 +481,9 @@ later one.
    bank write lost to a read in the previous cycle, and the first quad of a tile
    in a slot whose P counts are not all zero, that is, which still holds quads
    of its previous tile in the pending buffer, out for re-test or on their way
-   from the replay side. A quad for the packer also waits while every open
-   warp is in use and the oldest cannot leave because ``warp_ready`` is low.
+   from the replay side. Both quads also wait while the packer's input queue
+   has room for fewer than two quads, which happens when every open warp is
+   in use and the oldest cannot leave because ``warp_ready`` is low.
    Quad 0 commits even when quad 1 waits.
 5. Held quads are re-tested or released in their slot's order. A held early quad
    is re-tested when no earlier quad at its position is out for re-test and L
@@ -493,8 +495,10 @@ later one.
    and only then is P decremented.
 
 The retire's or result's stale bound is rounded up to a multiple of 256 and
-kept as four bits, so a quad can count as stale for up to 255 sequence numbers
-longer than the exact rule needs. Staleness is conservative: a quad that need
+kept as its distance, in blocks of 256 sequence numbers, ahead of the block
+that the intake has reached. Two bounds that meet on one position keep a
+distance no shorter than the later one. A quad can therefore count as stale
+for longer than the exact rule needs. Staleness is conservative: a quad that need
 not be re-tested may be, but a quad that must be re-tested always is.
 
 7.3 Guarantees
@@ -536,8 +540,8 @@ The outcome is fixed wherever two requests meet on one position or resource.
      - the decision sees the counts before the retire, so a quad that meets its
        clearing retire in that cycle is stale
    * - Two retires at one position in one cycle
-     - retire 0 is applied first, then retire 1; the later sequence number is
-       kept as the stale bound
+     - retire 0 is applied first, then retire 1; the stale bound kept is no
+       earlier than the later of the two
    * - Replay-side P decrement and intake increment at one position in one cycle
      - both apply, and the intake decision sees P before the decrement
    * - Result and decision at one position in one cycle

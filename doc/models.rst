@@ -118,7 +118,7 @@ The sizes are listed below against the block's values.
      - 8
    * - open warps
      - 2
-     - 3
+     - 2
    * - lanes in a warp
      - 2
      - 8
@@ -145,7 +145,7 @@ The following choices were made where the specification leaves room.
 
 The model leaves out bank contention (a stall that ends by itself), every
 timing figure, the core and ring resets, the rounding of the stale bound to
-four bits and the wrap of 12-bit sequence numbers, and second positions in a
+blocks of 256 sequence numbers and the wrap of 12-bit sequence numbers, and second positions in a
 slot, so head-of-line blocking between two positions of one slot is checked
 only in the pipeline model.
 
@@ -228,7 +228,7 @@ The sizes are listed below against the block's values.
      - 512 over two banks for each slot
    * - prefetch entries
      - 2
-     - 2
+     - 3
    * - in-flight entries
      - 2
      - 32
@@ -317,11 +317,13 @@ brings an earlier rule back, so its counterexample can be run again.
 6.2 Stale Bound
 ---------------
 
-The four-bit bound and its lazy clear are not modeled. A bound that has
-expired must lose the comparison with a new bound, or be cleared before the
-intake is 768 sequence numbers past it. An expired bound that stays live
-about 2,050 numbers behind the intake compares as later than a new bound, and
-a quad in transit below the new bound then escapes.
+The stored form of the bound is not modeled. Working the numbers for a
+stored absolute bound showed that an expired bound must lose the comparison
+with a new one, or be cleared before the intake is 768 sequence numbers past
+it; otherwise a quad in transit below the new bound escapes. The block stores
+the bound instead as a distance ahead of the intake's block of 256, which
+falls to zero as the intake passes it, so no expired bound can compare as
+later.
 
 7. Counterexamples
 ==================

@@ -18,28 +18,51 @@ eight for the shader core. A 16-bit configuration ring on its own clock reaches
 the block's registers and event counters.
 
 The block is one flat level on ASAP7 with eight single-port SRAM macros
-(``fakeram_256x64``) and about 50,000 standard cells. The core clock ``clk``
-runs at 0.8 GHz and the ring clock ``ring_clk`` at 100 MHz, asynchronous to
-it. The ports, fields, registers and the rules seen at the ports are given in
-the WFU Interface Specification. This document describes the design behind
-them and its physical plan.
+(``fakeram_256x64``) and about 90,000 standard cells. The plan assumed about
+50,000 cells, but the scoreboard alone takes about 45,000 (section 9.1). The
+core clock ``clk`` runs at 0.8 GHz and the ring clock ``ring_clk`` at 100 MHz,
+asynchronous to it. The ports, fields, registers and the rules seen at the
+ports are given in the WFU Interface Specification. This document describes the
+design behind them and its physical plan.
 
-A beat of two quads enters through a two-entry skid buffer into the beat
-register of the intake. In the next cycle the intake decides both quads
-against the per-position counts of the scoreboard. A quad then goes directly to
-the warp packer, is held in its tile slot's FIFO in the pending buffer, or is
-dropped. The replay unit watches the head of each slot's FIFO. Once a head's
-position has cleared, an early quad is sent to the depth unit for a re-test
-and a late quad is released without one. Survivors of a re-test, dropped
-results and released late quads pass one in-order stage on their way back to
-the packer. The packer places up to three quads a cycle into open warps and
-sends one warp a beat to the shader core through a second two-entry skid
-buffer. Retires from the depth unit lower the late counts and mark quads in
-transit as stale.
+A beat of two quads enters through a two-entry skid buffer, whose output
+register is the beat register of the intake. In the next cycle the intake
+decides both quads against the per-position counts of the scoreboard. A quad
+then goes directly to the warp packer, is held in its tile slot's FIFO in the
+pending buffer, or is dropped. The replay unit watches the head of each slot's
+FIFO. Once a head's position has cleared, an early quad is sent to the depth
+unit for a re-test and a late quad is released without one. Survivors of a
+re-test, dropped results and released late quads pass one in-order stage on
+their way back to the packer. The packer places up to three quads a cycle (two
+direct quads and one from the replay side) into open warps and sends one warp a
+beat to the shader core through a second two-entry skid buffer. Retires from
+the depth unit lower the late counts and mark quads in transit as stale.
 
-The sizing parameter ``OPEN_WARPS`` is 3 (WFU Interface Specification,
-section 1). Values from 2 to 4 are allowed, and the first synthesis confirms
-the value whose cell count lies nearest 50,000.
+The sizing parameter ``OPEN_WARPS`` is 2 (WFU Interface Specification,
+section 1). Values from 2 to 4 are allowed, and the plan takes the one whose
+synthesized cell count lies nearest 50,000. The trial synthesis (run 01) gave
+the counts below, eight macros included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``OPEN_WARPS``
+     - Cells
+     - Synthesis slack estimate
+   * - 2
+     - 90,351
+     - met, +7 ps
+   * - 3
+     - 93,587
+     - missed by 204 ps
+   * - 4
+     - 95,851
+     - missed by 173 ps
+
+No value comes near 50,000, because the 512 positions of the scoreboard with
+their update logic take about 45,000 cells, so the smallest count decides.
+The latest synthesis of the RTL gives 90,901 cells at ``OPEN_WARPS`` = 2.
 
 2. Units
 ========
@@ -56,13 +79,13 @@ below.
      - Main state
    * - ``intake``
      - rasterizer skid buffer, beat register, quad decode, intake decision and
-       stalls, slot table
-     - two 320-bit skid entries, beat register, per slot the tile index, a
-       tile-ended flag and a held-quad count
+       stalls, slot table, block of the last decided sequence number
+     - two 320-bit skid entries (the second is the beat register), per slot
+       the tile index, a tile-open flag and a held-quad count
    * - ``scoreboard``
-     - L, P and stale bound of every position, count update with forwarding,
-       bound expiry
-     - 512 x 12 bits
+     - L, P and stale bound of every position, retire registers, count update
+       with forwarding, bound distance update
+     - 512 x 10 bits
    * - ``pending_buffer``
      - per-slot FIFO over four banks, write buffer per bank, bank
        arbitration, three-entry prefetch per slot, late flag per entry
@@ -72,12 +95,14 @@ below.
      - head eligibility, credits, tags and in-flight table, result check,
        release of late heads, replay-side stage
      - 32-entry in-flight table with a returned flag and mask per entry,
-       credit count, request sequence counter, two-entry stage queue
+       credit count, request sequence counter, two-entry stage queue and
+       the count update register behind it
    * - ``warp_packer``
-     - tile match, lane placement, closing, flush timers, emission in opening
-       order, warp skid buffer
-     - ``OPEN_WARPS`` x (576-bit warp, tile index, slot, timer), two 577-bit
-       skid entries
+     - direct queue, tile match, lane placement, closing, flush timers,
+       emission in opening order, warp skid buffer
+     - four-entry direct queue, ``OPEN_WARPS`` + 1 warp registers (eight
+       52-bit lanes, tile index, slot, count, idle timer), two 416-bit skid
+       entries (the reserved lane bits are not stored)
    * - ``ring_node``
      - ring frames and the registers of WFU Interface Specification,
        section 9.2
@@ -116,8 +141,11 @@ instance of a kit cell that the RTL names.
      - two flops with synchronous reset to 0, the only entry point of a
        single-bit signal from the other clock domain
    * - ``reset_sync``
-     - two plain flops that release the reset on the domain's clock. The output
-       is asserted as soon as the pin is, and in ``test_mode`` it is the pin.
+     - two plain flops that release the reset on the domain's clock. The
+       output is the AND of both stages and the pin, so it is asserted as soon
+       as the pin is, and a pulse of a single edge still holds it asserted
+       until the second stage has seen it, without a glitch. In ``test_mode``
+       the output is the pin.
 
 3. Pending-Quad Buffer and Memory Release
 =========================================
@@ -269,38 +297,40 @@ A position is a tile slot with an 8-bit quad position ``{y, x}``, so there are
      - quads held in the FIFO, out for re-test, or on their way from the replay
        side (0 to 7)
    * - bound
-     - 4
-     - stale bound, the setting sequence number *s* rounded up to a multiple
-       of 256 and kept as ceil(*s* / 256) mod 16
-   * - live
-     - 1
-     - the bound is in force
+     - 3
+     - distance of the stale bound ahead of the intake's block, in blocks of
+       256 sequence numbers (0 when the bound has expired)
 
 The bound is kept per position, rather than in a short window of recent
 retires, because a few late quads would fill such a window and its overflow
-bound would then mark every early quad stale. It is written by every applied
+bound would then mark every early quad stale. It is set by every applied
 retire, with the retire's sequence number, and by every accepted result whose
-mask is not zero, with ``dep_result_sequence``. When the position already
-holds a live bound, the later of the two is kept (the 4-bit values are
-compared modulo 16 over half the range).
+mask is not zero, with ``dep_result_sequence``.
 
-An early quad with sequence number *q* is stale by the bound when the bound is
-live and *q* is earlier than bound x 256. The comparison is modulo 4096 over a
-window of 2048, so *q* is earlier when (bound x 256 - *q*) mod 4096 lies from 1
-to 2048. The rounding makes a quad stale for up to 255 sequence numbers longer
-than the exact rule needs. A quad that need not be re-tested may therefore be
-re-tested, but a quad that must be re-tested always is.
+The setting sequence number *s* is first rounded up to a block,
+*b* = ceil(*s* / 256) mod 16. The intake keeps its current block *e*, bits
+11:8 of the sequence number of the last decided quad. The stored field is the
+distance *d* = (*b* - *e*) mod 16 when that lies from 0 to 7, and 0 otherwise,
+so a bound that the intake has reached or passed is written as expired. Every
+distance above 0 falls by one when *e* steps to the next block. A new distance
+is combined with the stored one, and with any other bound written at that
+position in the same cycle, by bitwise OR. The OR of two distances is never
+below the larger of them, so the kept bound is never earlier than the later
+bound, and the only cost is some extra staleness.
 
-The bound expires once the intake has decided a quad whose sequence number is
-at or after bound x 256. The intake keeps *e*, bits 11:8 of the sequence
-number of the last decided quad. A bound that is not later than *e* (compared
-modulo 16 over half the range) has already expired and is written with its
-live bit clear, and a live bound is cleared as soon as *e* equals it. A
-legitimate bound lies at most 1,279 sequence numbers ahead of any quad still
-to be decided (1,024 quads in transit and 255 of rounding), which is at most
-five blocks of 256, so no bound in force is taken for an expired one. Only a
-retire whose bound lies nine or more blocks behind *e* can be taken for a
-future bound. Its quads are then re-tested without need until *e* reaches it,
+An early quad in block *c* is stale by the bound when *d* is above 0 and the
+bound's block *e* + *d* lies ahead of *c*, that is, when
+(*d* - (*c* - *e*)) mod 16 lies from 1 to 7. This is the rule that the quad's
+sequence number is earlier than *b* x 256. The rounding makes a quad stale for
+up to 255 sequence numbers longer than the exact rule needs, and the OR can
+add more. A quad that need not be re-tested may therefore be re-tested, but a
+quad that must be re-tested always is.
+
+At most 1,024 quads lie between the early test and the intake, so a bound in
+force lies at most six blocks ahead of *e* and three bits hold every live
+distance. A bound that lies nine or more blocks behind *e* is taken for a
+future one. Only a retire that is very late can give such a bound, and its
+quads are then re-tested without need until the distance has fallen to 0,
 which costs time but never order.
 
 4.2 Intake Decision
@@ -327,7 +357,8 @@ when quad 1 waits, and the beat is then held with quad 0 consumed.
 - Its P would rise above 7, or its L above 15.
 - Its slot's FIFO is full.
 - The write buffer of its bank holds a write that lost to a prefetch read.
-- The packer cannot take another direct quad.
+- The packer's direct queue has room for fewer than two quads. The room flag
+  is registered, so this wait holds held quads as well as direct ones.
 - It is the first quad of a new tile in a slot that still holds quads of the
   previous tile (section 4.7).
 
@@ -387,17 +418,21 @@ table entry and a released head has left its FIFO. Returned results enter one
 a cycle when no release does.
 
 The quad at the front of the queue leaves once the packer has placed it, or at
-once when it is a drop. The following cycle makes the only P decrement of that
-cycle, at the quad's position, and for a released late quad it also increments
-L. The bound of a passing result is set before this decrement. The scoreboard
-merges the update with the intake's increments. P therefore falls only once
-the quad has its place in warp order, and no later direct quad at that
-position can overtake it.
+once when it is a drop. Its position is then loaded into a count update
+register, and in the following cycle the scoreboard makes the only P decrement
+of that cycle from this register, and for a released late quad also the L
+increment. The scoreboard merges the update with the intake's increments. P
+therefore falls one cycle after the quad has its place in warp order, so no
+later direct quad at that position can overtake it. The delay only makes the
+counts conservative. The bound of a passing result is set before this
+decrement, and the head eligibility of section 4.3 counts a release that waits
+in the register.
 
-Survivors go to the packer with the result mask and the replayed flag.
-Released late quads carry their coverage as the pass mask, because the stored
-entry holds no early mask. Both take the tile index from their slot's entry in
-the slot table, which cannot change while the quad is counted in P.
+Survivors go to the packer with the result mask and the replayed flag. Late
+quads, direct or released, carry their coverage as ``pass_mask``, because the
+stored entry holds no early mask. Survivors and releases take the tile index
+from their slot's entry in the slot table, which cannot change while the quad
+is counted in P.
 
 4.6 Warps
 ---------
@@ -409,29 +444,36 @@ the replay-side quad.
 
 1. A quad is placed in the oldest open warp of its tile that is younger than
    every open warp of its tile already holding its position.
-2. If there is none, a new warp is opened. When all ``OPEN_WARPS`` are in use,
-   the oldest open warp is closed first.
+2. If there is none, a new warp is opened. When ``OPEN_WARPS`` warps are
+   open, the oldest open warp is closed first.
 3. A warp closes when it is full, when no quad has joined it for the flush
    interval, or when its tile can take no more quads (its tile has ended and
    its slot holds no quad of it, as in section 4.7).
 4. Closing a warp closes every older open warp of its tile.
 5. Warps leave in the order in which they were opened, at most one a cycle.
 
+The packer keeps ``OPEN_WARPS`` + 1 warp registers. At most ``OPEN_WARPS`` of
+them are open. The extra register lets a warp that was closed to make room
+wait for the output while the new warp opens in the same cycle. Direct quads
+reach the packer through a four-entry queue, from which at most two are placed
+a cycle.
+
 The flush interval is the ``FLUSH_INTERVAL`` register of WFU Interface
-Specification, section 9.2. A value of 0 turns the timer off. A late quad can
-then stay in an open warp that never fills, while a held quad at its position
-waits for that quad's retire, so the interval is kept above 0 in operation.
+Specification, section 9.2, and a value of 0 stands for 256 cycles. The timer
+is never turned off, because a late quad could then stay in an open warp that
+never fills while a held quad at its position waits for that quad's retire
+(section 12.2).
 
 4.7 Slot Reuse by Tile
 ----------------------
 
-The slot table keeps for each slot the tile index, a tile-ended flag (set by
-the quad with ``tile_end``) and a held-quad count. The count covers the slot's
-quads in the FIFO, in the in-flight table and in the replay-side stage, and it
-is zero exactly when all P counts of the slot are zero.
+The slot table keeps for each slot the tile index, a tile-open flag (cleared
+by the quad with ``tile_end``) and a held-quad count. The count covers the
+slot's quads in the FIFO, in the in-flight table and in the replay-side stage,
+and it is zero exactly when all P counts of the slot are zero.
 
 The first quad of a slot's next tile waits until the held-quad count is zero.
-It then writes its tile index into the slot table and clears the flag. It does
+It then writes its tile index into the slot table and sets the flag. It does
 not wait for the previous tile's warps to leave, and L need not be zero. Late
 quads of the previous tile still count at their positions, and their bounds
 stay in force, so early quads of the new tile there are re-tested, which is
@@ -497,16 +539,17 @@ what each reset does inside the block.
      - Effect inside the block
    * - ``rst_n`` alone
      - ``rast_ready``, ``warp_valid`` and ``dep_retest_valid`` are ANDed after
-       their flops with the pin, so they fall at once and no transfer completes
-       on the asserting edge. From the next edge the intake, scoreboard,
-       pending buffer pointers, replay unit, packer, event counters and the core
-       half of ``ring_sync`` are cleared. The credit count returns to
-       ``RETEST_CREDITS`` and the core copy of the flush interval to its
-       reset value. The macro contents are not cleared, since no entry is read
-       before it is written. The ring domain keeps running. A ring handshake
-       that is under way waits with its request raised and completes once the
-       core leaves reset, which refreshes the flush interval and serves a
-       pending snapshot from the cleared counters.
+       their flops with the synchronized reset, which falls with the pin, so
+       they fall at once and no transfer completes on the asserting edge.
+       From the next edge the intake, scoreboard, pending buffer pointers,
+       replay unit, packer, event counters and the core half of ``ring_sync``
+       are cleared. The credit count returns to ``RETEST_CREDITS`` and the
+       core copy of the flush interval to its reset value. The macro contents
+       are not cleared, since no entry is read before it is written. The ring
+       domain keeps running. A ring handshake that is under way waits with
+       its request raised and completes once the core leaves reset, which
+       refreshes the flush interval and serves a pending snapshot from the
+       cleared counters.
    * - ``ring_rst_n`` alone
      - ``ring_node`` and the ring half of ``ring_sync`` return to their reset
        values, ``ring_out`` is driven to zero and ``ring_in`` is ignored. The
@@ -526,9 +569,9 @@ all core ports open together in the cycle in which ``rast_ready`` first rises.
 
 The intake decision, including every scoreboard read, the forwarding between
 the two quads, the stall decision and the count updates, completes in one
-cycle after the beat register. Direct quads then take one register stage to
-the packer, and held quads one stage to the bank write. Retires are registered
-at the port and applied in the following cycle.
+cycle after the beat register. Direct quads are then written into the
+packer's direct queue, and held quads into their bank's write buffer. Retires
+are registered at the port and applied in the following cycle.
 
 When nothing is blocked, the block accepts one beat (two quads) every cycle,
 and they leave in warps, also when tiles are small. The packer places up to
@@ -540,11 +583,12 @@ The replay latency is counted from the clearing retire at the port to the
 re-test request at the port. It is measured on isolated clears, where the head
 is already at the front of its FIFO and in the prefetch register, a credit and
 a table entry are free and no other head is waiting. The path takes three
-cycles (the retire register, the count update, and the eligibility and issue
-register that drives the port). Time spent queued behind other eligible heads
-is reported separately and is not part of the figure.
+cycles. In the first, the retire is held in its register and L is updated. In
+the second, the head is found eligible and issued. In the third, the request
+is at the port. Time spent queued behind other eligible heads is printed
+separately as ``FIGURE replay_queue_cycles`` and is not part of the latency.
 
-The testbench prints the three figures below, which the sign-off goals name.
+The testbench prints the three figures below, which the sign-off limits name.
 
 .. list-table::
    :header-rows: 1
@@ -617,8 +661,9 @@ Scan is inserted after synthesis by the project's own database scripts. The
 flops are swapped for their ``SDFH`` scan flops after the floorplan and
 stitched by location after the first global placement, into 16 core chains on
 ``scan_in`` and ``scan_out`` bits 0 to 15 and one ring chain on bit 16. The
-chains of one domain are balanced in length. No chain ends on the first stage
-of a synchronizer, and ``scan_en`` gets a buffer tree.
+chains of one domain are balanced in length. The flops inside ``sync_cell``
+and ``reset_sync`` stay plain and lie outside every chain, and ``scan_en``
+gets a buffer tree.
 
 LVT is the main threshold voltage, for the flops and most of the logic. SLVT is
 used for the clock network and on critical paths, the scoreboard update first,
@@ -631,9 +676,13 @@ for at most 35% of the cells. RVT is used for leakage recovery.
 -----------
 
 The outline is a rectangle 1.6 times as wide as it is tall, sized at 52%
-utilization from the macro area and the cell area. Every flop counts as its
-scan flop (``SDFHx1``, 0.365 um2, against 0.292 um2 for ``DFFHQNx1``), and the
-tap cells are included. The first estimate is about 7,200 um2 of cells.
+utilization from the macro area and the cell area of the synthesized netlist.
+Every flop counts as its scan flop (``SDFHx1``, 0.365 um2, against 0.292 um2
+for ``DFFHQNx1``), the tap cells are included, and the height is rounded to
+whole pairs of rows. The plan's first estimate of about 7,200 um2 of cells
+gave a core of 199 x 124 um. The real netlist has almost twice that cell area,
+because the scoreboard alone takes about 45,000 cells, and the same formula
+gives the outline below (run 02).
 
 .. list-table::
    :header-rows: 1
@@ -643,12 +692,16 @@ tap cells are included. The first estimate is about 7,200 um2 of cells.
      - Value
    * - macro area
      - 8 x 702.24 = 5,617.92 um2
+   * - cells, scan flops and taps
+     - about 12,400 um2
    * - core area at 52%
-     - (5,617.92 + 7,200) / 0.52 = 24,650 um2
+     - (5,617.92 + 12,400) / 0.52 = 34,650 um2
    * - height
-     - sqrt(24,650 / 1.6) = 124.1 um
+     - sqrt(34,650 / 1.6) = 147.2 um, 147.4 um in 546 rows
    * - width
-     - 1.6 x 124.1 = 199 um
+     - 1.6 x 147.4 = 235.9 um
+   * - die
+     - core and a margin of 2.16 um on each side, 240.2 x 151.7 um
 
 The outline is fixed at RTL freeze from the synthesized cell area by the same
 arithmetic.
@@ -656,13 +709,13 @@ arithmetic.
 9.2 Macro Row
 -------------
 
-The macros stand in one row along the south edge, slot 0 in the west half and
-slot 1 in the east half, in the order slot 0 even, slot 0 odd, slot 1 even,
-slot 1 odd. The two macros of a bank form a mirrored pair (MY, then R0) whose
-pin edges face a shared channel of 6 um. The backs of neighbouring pairs are
-1 um apart, and a halo of 1 um surrounds the row. About 25 um at the west end
-of the row is kept free for the clock entry, the reset synchronizers, the ring
-node and the ring pins.
+The macros stand in one row along the south edge, slot 0 in the west and
+slot 1 in the east, in the order slot 0 even, slot 0 odd, slot 1 even, slot 1
+odd. The two macros of a bank form a mirrored pair (MY, then R0) whose pin
+edges face a shared channel of 6 um. The backs of neighbouring pairs are 1 um
+apart, and a halo of about 1 um surrounds each macro. About 25 um at the west
+end of the row is kept free for the clock entry, the reset synchronizers, the
+ring node and the ring pins.
 
 .. list-table::
    :header-rows: 1
@@ -672,20 +725,21 @@ node and the ring pins.
      - Value
    * - row length
      - 25 + 8 x 16.72 + 4 x 6 + 3 x 1 = 185.76 um
-   * - margin to a 199 um core
-     - 199 - 185.76 = 13.2 um
+   * - margin to a 235.9 um core
+     - 235.9 - 185.76 = 50.1 um
    * - channel tracks
      - 6 / 0.036 = 166 on M3, 6 / 0.048 = 125 on M5, 6 / 0.064 = 93 on M7,
        384 in all
    * - channel load
      - 2 x 139 = 278 signal pins, 72% of the tracks
 
-RTL freeze checks that the core is at least 5 um wider than the row. If it is
-not, the ring node and synchronizers move above the row and the free corner
-shrinks to 10 um. The channels carry a hard placement blockage, because rows
-that short get no tap cells. The same holds for the strip of about 12 um east
-of the row, which carries a hard placement blockage as long as it stays under
-14 um.
+Slot 0 starts behind the free corner and slot 1 stands against the east edge
+of the core, so each slot keeps to its own half and the spare width of about
+50 um lies between the slots, where it holds full rows. The channels carry a
+hard placement blockage up to the first row above the halo, because rows that
+short get no tap cells. If a later outline left the core less than 5 um wider
+than the row, the free corner would shrink to 10 um and the ring node and
+synchronizers would move above the row.
 
 9.3 Logic Placement
 -------------------
@@ -701,7 +755,9 @@ east edge.
 --------
 
 The pins are placed by edge as listed below. Pins are spread evenly over their
-span, and the east-edge order is a hand-off item for the shader-core owner.
+span, in the order given, taking the layers in turn, and the east-edge order is
+a hand-off item for the shader-core owner. Spans are for the die of
+section 9.1 and keep 3 um clear of each corner.
 
 .. list-table::
    :header-rows: 1
@@ -715,37 +771,42 @@ span, and the east-edge order is a hand-off item for the shader-core owner.
    * - north
      - ``rast_`` ports, west half
      - 322
-     - 99 um
+     - 116 um
      - M5, M7
    * - north
-     - ``dep_`` ports, east half
+     - ``dep_`` ports, east half, re-test and result next to the middle
      - 223
-     - 99 um
+     - 116 um
      - M5, M7
    * - east
-     - ``warp_`` ports, lanes in order from south to north
+     - ``warp_valid``, ``warp_ready``, then the lanes in order from south to
+       north, above the macro row
      - 578
-     - 81 um above the row
+     - 103 um
      - M4, M6
    * - south
-     - ``ring_in``, ``ring_out``, ``ring_clk``, ``ring_rst_n``, west end
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``, in the free
+       corner
      - 34
-     - corner
+     - 22 um
      - M5, M7
    * - south-west corner
      - ``clk``
      - 1
      - corner
-     - M5
+     - M7
    * - west
-     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``rst_n`` and the ring chain at the south end, then the core chains
+       with ``scan_en`` and ``test_mode`` in the middle
      - 37
-     - above the row
+     - whole edge
      - M4, M6
 
-On the east edge, 289 pins a layer over 81 um are 0.28 um apart, about six M4
-tracks and four M6 tracks. On the north edge, 161 pins a layer over 99 um are
-0.62 um apart.
+Every switching port has its own buffer next to its pin, added in detailed
+placement, so that the neighbour sees one known load. On the east edge,
+289 pins a layer over 103 um are about 0.36 um apart, so the pins of one layer
+are several tracks apart. On the north edge, 161 pins a layer over 116 um are
+about 0.72 um apart.
 
 10. Clock Tree and Power Grid
 =============================
@@ -753,31 +814,48 @@ tracks and four M6 tracks. On the north edge, 161 pins a layer over 99 um are
 10.1 Clock Tree
 ---------------
 
-The core clock enters at the south-west corner. A placed trunk of large
-buffers on M6 and M7, at double width and spacing, carries it to the centroid
-of the sinks and ends in a short H-tree of four to eight taps, so that each
-local tree spans 50 um or less. The tree builder works below the taps with a
-skew bound. Clock buffers and clock gates are SLVT, and clock wires are
-estimated with the resistance of M5.
+The core clock enters on M7 at the south-west corner, and the tree builder
+builds the whole core tree from that pin with a skew bound. Clock buffers and
+clock gates are SLVT, and clock wires are estimated with the resistance of M5.
+The root nets, those whose registers spread over more than 50 um, are routed
+on M6 and M7 at double width and spacing. The plan's placed trunk ending in an
+H-tree was built and dropped (run 03), because the branches behind the clock
+gates then arrived about 100 ps after the free ones and the tree builder does
+not balance them below fixed taps.
+
+The macro clock pins are taken off the net before the tree is built, since
+they would otherwise get a tree of their own. Each bank pair then gets one
+buffer above its channel, fed from the ungated net whose arrival brings its
+two pins nearest the registers' mean latency. The ring clock has its own small
+tree from its pin on the south edge.
+
+The limits and the figures of the first full layout (run 04, on the netlist
+with ``OPEN_WARPS`` = 3) are given below, at the slow corner over all 13,195
+sinks, macro clock pins included.
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 30 30
 
    * - Quantity
-     - Value
-   * - trunk budget
-     - 120 ps
-   * - local tree budget
-     - 200 ps
-   * - insertion delay, every sink at SS
-     - at most 350 ps, which leaves 30 ps over the two budgets
-   * - skew, every sink including the macros at SS
+     - Limit
+     - Run 04
+   * - insertion delay
+     - at most 350 ps
+     - 268.5 ps
+   * - skew
      - at most 80 ps
+     - 26.1 ps
 
-The macro clock pins are joined to the register tree after it is built, at the
-registers' latency. The macro hold time is met with hold buffers placed above
-the channels, up to 1,800 small buffers in about 100 um2 (an estimate). The
-ring clock has its own small tree from the south edge.
+The plan also split the insertion delay into 120 ps for the trunk and 200 ps
+for the local trees. The clock check still reports the two parts, but only the
+totals above are limits, since the builder's own tree does not keep that
+split.
+
+Hold is repaired in both modes after the tree is built. Run 04 inserted about
+6,200 hold buffers, against the 1,800 first planned for the macro inputs. Most
+of them pad the scan links between neighbouring flops, which need hold in the
+``shift`` mode as well, and they fit within the outline.
 
 10.2 Power Grid
 ---------------
@@ -839,6 +917,10 @@ The replay path from head selection to the re-test port is held to the
 latency limit of section 7, so the macro read and its bank select are kept in
 one cycle rather than pipelined.
 
+The first full layout (run 04, on the netlist with ``OPEN_WARPS`` = 3) met
+setup by 30.3 ps and hold by 5.2 ps after extraction. Its figures on macro
+paths rest on the typical-only macro view and are estimates.
+
 12. Verification
 ================
 
@@ -851,66 +933,158 @@ WFU Interface Specification by another author than the RTL. Its depth-unit
 model keeps a depth buffer per tile, answers re-tests against the tile named in
 the request, and returns credits, results and retires with the delays and
 orders that each run chooses. The testbench checks every warp lane against the
-model and the guarantees of WFU Interface Specification, section 7.3. It uses
-its own model of the macro, because the kit's simulation model ORs the written
-data into the word.
+model and the guarantees of WFU Interface Specification, section 7.3, checks
+that no core port is open during a core reset, and reads every event counter
+back at the end of each run. It uses its own model of the macro, because the
+kit's simulation model ORs the written data into the word.
 
-The runs are listed below. Every run ends with ``BENCH PASS`` or
-``BENCH FAIL``, and all of them together take less than 40 seconds.
+The runs are listed below. Each is selected by its ``test`` argument, with its
+own seed, and ends with ``BENCH PASS`` or ``BENCH FAIL``. Several runs let the
+neighbours change their habits while traffic flows: ``warp_ready`` low or
+partly high, credits withheld, bubbles, long or short transit, slow results and
+extra credits. With hazards enabled, the depth unit also repeats results and
+sends results with corrupted tags.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 80
 
    * - Run
      - Content
-   * - ``test=workload``
-     - sustained traffic for the direct figure and the power activity
-       (section 7)
-   * - ``test=replay``
-     - replay figure and latency, with held quads written into the slot being
-       replayed
-   * - ``test=hazards``
-     - late, early and late quads at one position, retires and passing results
-       that overtake quads in transit, a placement and a new held quad at one
-       position in one cycle, more than sixteen late quads released at one
-       position
-   * - ``test=results``
-     - results out of order, a repeated result and a corrupted tag
-   * - ``test=tiles``
-     - slot reuse with quads still held, re-tests of two tiles in one slot,
-       flush timer
-   * - ``test=core_reset``
-     - core reset alone in mid-traffic, reset asserted while a beat is offered,
-       a beat, retire, result and credit in the first cycle after reset
-   * - ``test=ring_reset``
-     - ring reset alone in mid-traffic, a ring access in the first cycle after
-       reset
-   * - ``test=ring``
-     - register access, snapshots, clear, and a burst of errors read back over
-       the ring
-   * - ``test=model_cases``
-     - the counterexamples of the protocol models
+   * - ``workload``
+     - the direct figure over 2,000 cycles (three-quad tiles, then small and
+       large tiles, late quads at positions of their own), the replay figure,
+       the latency over eight isolated clears, then 1,000 quads of mixed
+       traffic for the power activity
+   * - ``replay``
+     - the replay figure with held quads written into either lane of the slot
+       being replayed, a pending FIFO filled to 512 entries (twice), the latency
+       over six isolated clears, results out of order, and traffic with
+       repeated and corrupted results
+   * - ``hazards``
+     - late, early and late quads at one position, retires and passing
+       results that overtake quads in transit (also across the wrap of the
+       sequence numbers), a placement and a new held quad at one position in
+       one cycle, sixteen late quads released behind a held quad, L at its
+       limit, two retires at one position in one cycle, both quads of a beat
+       at one position, an early head behind a released late quad, and every
+       position of both slots for releases, stale bounds and P in each lane
+   * - ``results``
+     - results out of order, extra credits ignored, the in-flight table full
+       at 32, stray results, and traffic with repeated and corrupted results
+   * - ``tiles``
+     - tiles 7, 8 and 9 in slots 0, 1 and 0 with a quad of tile 7 re-tested
+       while tile 9 is early-tested, slot reuse with tiles of one to six
+       quads, flush intervals of 21 and 170, a flushed warp closing the older
+       warp of its tile, an ended tile leaving at once, a new warp past
+       ``OPEN_WARPS`` closing only the oldest, and tile indices that wrap
+   * - ``core_reset``
+     - core resets alone at random points of the traffic, a beat, retire,
+       result and credit in the first cycle after reset, a snapshot across
+       the reset, the credit count after reset, and the flush interval
+       restored from the ring
+   * - ``ring_reset``
+     - ring resets alone in mid-traffic and during a ring read, the first ring
+       access after reset, the ring registers and the core's flush interval
+       back at their reset values
+   * - ``ring``
+     - register reset values, unused addresses, commands for other nodes and
+       commands already served, counters after traffic, clear, a burst of
+       dropped results and retires read back over the ring, a snapshot request
+       while one is busy, flush intervals of 54 and 0
+   * - ``model_cases``
+     - the counterexamples of section 12.2 and every intake wait (P and L
+       limits, slot reuse, a full FIFO, bank conflicts)
+   * - ``stream``
+     - direct streams checked against the predicted warp order: two-quad
+       tiles in full beats, beats with one or no valid quad, large tiles that
+       fill several warps at once, and interleaved tiles of both slots
+   * - ``backpressure``
+     - traffic with changing neighbours, ``warp_ready`` held low while quads
+       arrive, and traffic with repeated and corrupted results
+   * - ``random``
+     - four rounds of traffic over 2, 8, 64 and 256 positions with changing
+       neighbours, some with hazards and some cut by a core reset
 
 12.2 Protocol Models
 --------------------
 
-The ordering and replay rules are model-checked in two Murphi models before
-the RTL of the scoreboard, replay unit and packer is written. The message model
-covers intake, depth unit, pending buffer and packer at one or two positions
-and two slots, with every intake stall, results out of order and retires that
-overtake quads in transit, and treats a message that a state does not expect
-as an error. The pipeline model follows the scoreboard and replay pipeline
-cycle by cycle, with its tables and only the stalls and forwarding stated in
-section 4. Both check order, data and deadlock. Their sizes, what they leave
-out and their results are given in the WFU Protocol Models document.
+The ordering and replay rules were model-checked in two Murphi models before
+the RTL of the scoreboard, replay unit and packer was written. Their sizes,
+choices and runs are given in the WFU Ordering Models document.
+
+The message model follows every quad as a message between the depth unit, the
+intake, the pending FIFO, the replay side and the packer, with five quads in
+three tiles, one position in each slot and two open warps of two lanes. It
+treats a message that a state does not expect as an error and leaves out bank
+contention, timing, the resets, the rounding of the stale bound and the wrap of
+sequence numbers. The pipeline model steps the scoreboard and the replay
+pipeline one cycle at a time, with four quads at two positions of one slot,
+its tables and only the stalls and forwarding of section 4. It leaves out the
+second slot, tiles, the packer's warps and flush timer, the skid buffers, the
+rounding and wrap of sequence numbers, and the resets. Both check order, data,
+counts and deadlock, and both passed with about 2.1 million states each.
+
+The models found the faults below in an earlier text of the rules. Each fix is
+part of section 4, and each counterexample became a bench sequence in the runs
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - Finding
+     - Fix
+     - Bench sequence
+   * - An early head was re-tested while a late quad ahead of it at its
+       position had been released and had not yet left the replay side.
+     - Releases on their way count in L for both kinds of head (section 4.3).
+     - ``model_cases``, ``hazards``
+   * - With the flush timer off, a late quad stayed in an open warp while an
+       early quad behind it at its position waited for its retire.
+     - The timer cannot be turned off, and 0 stands for 256 cycles
+       (section 4.6).
+     - ``model_cases``, ``ring``
+   * - A direct quad had no place when every open warp was in use and the
+       oldest could not leave.
+     - The intake waits while the packer's direct queue lacks room
+       (section 4.2).
+     - ``backpressure``
+   * - A quad on its way from the replay side did not hold its slot for the
+       next tile.
+     - The next tile waits until every P count of its slot is zero
+       (section 4.7).
+     - ``model_cases``, ``tiles``
+
+Each model was also run once with a rule removed and failed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Rule removed
+     - Failure
+     - Bench sequence
+   * - a head waits while an earlier quad at its position is out for re-test
+     - quads at one position leave out of intake order
+     - ``results``, ``model_cases``
+   * - an accepted result sets the stale bound
+     - a direct early quad misses an earlier depth write
+     - ``hazards``
+   * - quad 1 of a beat sees quad 0's count change
+     - a direct early quad misses an earlier depth write
+     - ``hazards``, ``model_cases``
+
+The models do not cover the rounding of the bound. Their writer noted that an
+expired bound must never compare as later than a new one. The distance form of
+section 4.1 keeps no expired bound, because a distance falls to 0 as the
+intake passes it, and the ``hazards`` run sets a bound at every position.
 
 12.3 Own Checks
 ---------------
 
-The project's own scripts cover what the sign-off command does not measure.
-Each of them has been seen to fail once on a bad input, and a script that
-cannot run fails.
+The project's own scripts cover what the sign-off command does not measure,
+and a script that cannot run fails. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -918,28 +1092,29 @@ cannot run fails.
 
    * - Check
      - Pass condition
+   * - placed design gate
+     - after global placement, no unconstrained endpoint, no constraint that
+       matches nothing, no illegal macro and no unconnected supply
+   * - floorplan and scan check
+     - the outline and utilization of section 9.1, the macro row, orientation,
+       halos and keep-outs of section 9.2, the pin edges, spans and east-edge
+       order of section 9.4, every scan flop chained with only synchronizer
+       flops left plain (section 8), and no signal wire above M7
+   * - clock tree check
+     - the limits of section 10.1 over every sink, macro clock pins included,
+       with the trunk and local figures reported
+   * - SLVT share
+     - the repair, routing and ECO stages stop when SLVT cells pass 35% of
+       the cells (section 8)
    * - scan shift simulation
      - a pattern shifted through every chain of section 8 in ``shift`` comes
        out unchanged
    * - four-state reset check
      - no control output (``rast_ready``, ``warp_valid``, ``dep_retest_valid``,
        ``ring_out``) is unknown after each reset
-   * - skew and insertion delay
-     - the limits of section 10.1 over every sink, macro clock pins included,
-       with the trunk and local figures reported
-   * - SLVT share
-     - the limit of section 8
-   * - utilization and keep-outs
-     - the outline of section 9.1 and the blockages and halos of section 9.2
-   * - pin sides and order
-     - the edges, halves and lane order of section 9.4
-   * - macro orientation
-     - the row order and mirrored pairs of section 9.2
-   * - routing layers
-     - no signal wire above M7
    * - withdrawn macro
      - ``fakeram_256x128`` absent from the derived macro list, every netlist
-       and every layout
+       and every layout; the check is also run on a netlist that holds the
+       macro and must fail there
 
-The timing budgets of section 11 are checked by sign-off. The scoreboard's
-worst path is recorded after the first placed timing at SS.
+The timing budgets of section 11 are checked by sign-off.

@@ -11,6 +11,14 @@ read_constraints
 # Legal placement
 # --------------------------------------------------------------------------
 
+# --------------------------------------------------------------------------
+# Port buffers
+# --------------------------------------------------------------------------
+
+# Every switching port gets its own buffer, so the neighbour sees one
+# known load and the first gate stands next to the pin.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

@@ -142,6 +142,15 @@ $(FINAL_DIR)/wfu_final.png: flow/picture.tcl $(LAYOUT_DIR)/12_finish.odb
 	test -s $@ || { tail -n 30 $(LAYOUT_DIR)/logs/picture_final.log; echo "picture failed"; exit 1; }; \
 	echo "picture done in $$(( $$(date +%s) - start )) s"
 
+# The small routed picture of the README is committed, and this rule is its
+# generator.
+.PHONY: readme-picture
+readme-picture: $(LAYOUT_DIR)/12_finish.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/images/wfu_layout.png PICTURE_WIDTH=640 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1
+	test -s doc/images/wfu_layout.png
+
 # --------------------------------------------------------------------------
 # Hand-off views
 # --------------------------------------------------------------------------

@@ -23,4 +23,8 @@ foreach control [lsort -unique $hidden] {
   lappend options -display_option [list $control false]
 }
 
-save_image -width 1600 {*}$options $::env(PICTURE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE)
