@@ -1,0 +1,117 @@
+# ==========================================================================
+# own_checks.mk: scan shift and reset simulations in poppy
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Settings
+# --------------------------------------------------------------------------
+
+CHECK_DIR       ?= $(BUILD)/checks
+CHECK_NETLIST   ?= $(FINAL_NETLIST)
+CHECK_CHAINS    ?= $(LAYOUT_DIR)/scan_chains.txt
+CHECK_RTL       ?= $(RTL)
+CHECK_THREADS   ?= 3
+CHECK_SEED      ?= 1
+CHECK_TIMEOUT_S ?= 600
+
+MACRO_MODEL     := tb/fakeram_256x64_model.sv
+CELL_MODEL_DIR  := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS     := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(CELL_MODEL_DIR)/empty.v
+CELL_MODEL_LIST := $(CHECK_DIR)/cells/models.f
+
+SIM_OPTIONS      = --seed $(CHECK_SEED) --threads $(CHECK_THREADS) --timescale 1ns/1ps
+
+# Netlists run on the cells' functions alone, from an unknown start
+SIM_NETLIST      = -nospecify
+
+# --------------------------------------------------------------------------
+# Cell models
+# --------------------------------------------------------------------------
+
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so the models are copied under their names.
+$(CELL_MODEL_LIST): $(CELL_MODELS)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for model in $(CELL_MODELS); do \
+	  test -f $$model || { echo "cell model $$model missing" >&2; exit 1; }; \
+	  echo "-v $$(realpath $$model)"; \
+	  for flavour in L SL; do \
+	    copy=$(@D)/$$(basename $$model .v)_$$flavour.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $$copy; \
+	    echo "-v $$(realpath $$copy)"; \
+	  done; \
+	done > $@.partial
+	@mv -f $@.partial $@
+
+# --------------------------------------------------------------------------
+# Runner
+# --------------------------------------------------------------------------
+
+# Runs one simulation under a time limit. Only exit 0 with the bench's own
+# PASS line passes. A crash, an error or the limit fails.
+# $(call simulate,NAME,FOLDER,FILES,TOP,OPTIONS,BENCH_LINE)
+define simulate
+	@start=$$(date +%s); \
+	status=0; \
+	timeout --kill-after=10 $(CHECK_TIMEOUT_S) $(SIM) sim $(3) --top $(4) $(SIM_OPTIONS) $(5) > $(2)/run.log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && grep -q '^$(6): PASS' $(2)/run.log; then \
+	  grep '^$(6): PASS' $(2)/run.log; \
+	  echo "$(1): PASS in $$seconds s"; \
+	else \
+	  if grep -qE '^($(6)|ERROR)' $(2)/run.log; then \
+	    grep -E '^($(6)|ERROR)' $(2)/run.log | head -n 40; \
+	  else \
+	    tail -n 20 $(2)/run.log; \
+	  fi; \
+	  if [ $$status -eq 124 ]; then reason="no end within $(CHECK_TIMEOUT_S) s"; \
+	  elif [ $$status -ne 0 ]; then reason="simulator exit $$status"; \
+	  else reason="no PASS line from the bench"; fi; \
+	  echo "$(1): FAIL, $$reason, log $(2)/run.log"; \
+	  exit 1; \
+	fi
+endef
+
+# $(call require,CHECK,FILES)
+define require
+	@for input in $(2); do \
+	  test -s $$input || { echo "$(1): FAIL, $$input missing"; exit 1; }; \
+	done
+endef
+
+# --------------------------------------------------------------------------
+# Scan shift
+# --------------------------------------------------------------------------
+
+SCAN_DIR := $(CHECK_DIR)/scan
+
+.PHONY: check-scan
+check-scan: $(CELL_MODEL_LIST)
+	$(call require,check-scan,$(CHECK_NETLIST) $(CHECK_CHAINS) $(MACRO_MODEL))
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)
+	@$(TCLSH) tests/scan/chain_parameters.tcl $(CHECK_CHAINS) $(SCAN_DIR)/scan_chains.svh \
+	  || { echo "check-scan: FAIL, chain list $(CHECK_CHAINS) rejected"; exit 1; }
+	$(call simulate,check-scan,$(SCAN_DIR),\
+	  -f $(CELL_MODEL_LIST) $(MACRO_MODEL) $(CHECK_NETLIST) tests/scan/scan_shift_tb.sv,\
+	  scan_shift_tb,$(SIM_NETLIST) +incdir+$(SCAN_DIR),scan shift)
+
+# --------------------------------------------------------------------------
+# Reset from an unknown state
+# --------------------------------------------------------------------------
+
+RESET_X_DIR := $(CHECK_DIR)/reset_x
+
+.PHONY: check-reset-x
+check-reset-x: $(CELL_MODEL_LIST)
+	$(call require,check-reset-x,$(CHECK_NETLIST) $(CHECK_RTL) $(MACRO_MODEL))
+	@rm -rf $(RESET_X_DIR)
+	@mkdir -p $(RESET_X_DIR)/rtl $(RESET_X_DIR)/netlist
+	$(call simulate,check-reset-x rtl,$(RESET_X_DIR)/rtl,\
+	  -f $(CELL_MODEL_LIST) $(MACRO_MODEL) $(CHECK_RTL) tests/reset/reset_x_tb.sv,\
+	  reset_x_tb,,reset x)
+	$(call simulate,check-reset-x netlist,$(RESET_X_DIR)/netlist,\
+	  -f $(CELL_MODEL_LIST) $(MACRO_MODEL) $(CHECK_NETLIST) tests/reset/reset_x_tb.sv,\
+	  reset_x_tb,$(SIM_NETLIST),reset x)
+	@echo "check-reset-x: PASS"
