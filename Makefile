@@ -239,9 +239,12 @@ all: macros synth layout-views
 .PHONY: signoff
 signoff: all
 	$(MAKE) equivalence EQUIV_STAGE=final EQUIV_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check-macro layout-check layout-clock-check
+	$(MAKE) check-macro layout-check layout-clock-check check-scan check-reset-x
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)
 
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# Scan shift and reset simulations: check-scan, check-reset-x
+include tools/own_checks.mk
