@@ -147,8 +147,9 @@ $(FINAL_DIR)/wfu_final.png: flow/picture.tcl $(LAYOUT_DIR)/12_finish.odb
 .PHONY: readme-picture
 readme-picture: $(LAYOUT_DIR)/12_finish.odb
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/images/wfu_layout.png PICTURE_WIDTH=640 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_DIR)/readme_full.png PICTURE_CELLS_ONLY=1 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1
+	convert $(LAYOUT_DIR)/readme_full.png -resize 600x -colors 64 doc/images/wfu_layout.png
 	test -s doc/images/wfu_layout.png
 
 # --------------------------------------------------------------------------

@@ -15,6 +15,9 @@ read_def $::env(PICTURE_DEF)
 
 # Cells, macros, pins and keep-outs, without the grid, rows and names
 set hidden {"Nets/Power" "Nets/Ground" "Misc/Instances/Names"}
+if {[info exists ::env(PICTURE_CELLS_ONLY)]} {
+  lappend hidden "Nets/Signal" "Nets/Clock"
+}
 foreach row [[ord::get_db_block] getRows] {
   lappend hidden "Rows/[[$row getSite] getName]"
 }

@@ -254,13 +254,17 @@ module scoreboard (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late_count    <= '{default: '0};
-      pending_count <= '{default: '0};
-      bound         <= '{default: '0};
+      for (int i = 0; i < POSITIONS; i++) begin
+        late_count[i]    <= '0;
+        pending_count[i] <= '0;
+        bound[i]         <= '0;
+      end
     end else begin
-      late_count    <= late_next;
-      pending_count <= pending_next;
-      bound         <= bound_next;
+      for (int i = 0; i < POSITIONS; i++) begin
+        late_count[i]    <= late_next[i];
+        pending_count[i] <= pending_next[i];
+        bound[i]         <= bound_next[i];
+      end
     end
   end
 

@@ -39,3 +39,43 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after the floorplan"
+
+# --------------------------------------------------------------------------
+# Structure
+# --------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["warp_data"]
+reason = "bits 71 to 52 of each lane are reserved and driven low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rast_data"]
+reason = "the stale check compares only bits 11 to 8 of each quad's sequence number, because stale bounds are kept in blocks of 256"
+
+# --------------------------------------------------------------------------
+# Clock-domain crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["crossing.config_request", "crossing.config_acknowledge", "crossing.snapshot_request", "crossing.snapshot_acknowledge"]
+reason = "four-phase handshake levels, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["crossing.config_flush_interval", "crossing.config_clear", "crossing.config_stale", "crossing.snapshot_value", "node.snap_select"]
+reason = "held words captured behind an enable or clock gate that a synchronized request or acknowledge opens"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "resets asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode passes the reset pins around their synchronizers"

@@ -1,0 +1,64 @@
+.. ==========================================================================
+.. runs.rst: table of the layout and sign-off runs
+.. ==========================================================================
+
+==================
+WFU Layout Runs
+==================
+
+1. Runs
+=======
+
+Each run that decided something is listed below, with the stage it reached
+and its figures at that stage. Setup figures are at the slow corner and hold
+at the fast corner, from the flow's own timing unless the row names
+sign-off. A record of each run stands beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01 trial synthesis
+     - ``OPEN_WARPS`` 2, 3, 4
+     - synthesis
+     - +7, -204, -173
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 02 first placement
+     - 89,938 cells, ``OPEN_WARPS`` 3
+     - detailed placement
+     - +72.5
+     - 0
+     - 
+     - 0 edges
+     - 
+     - 
+   * - 03 clock tree structure
+     - ``OPEN_WARPS`` 3
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 04 first full layout
+     - 92,758 cells, ``OPEN_WARPS`` 3
+     - GDS and views
+     - +30.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 14,113
