@@ -69,10 +69,10 @@ from   = ["crossing.config_flush_interval", "crossing.config_clear", "crossing.c
 reason = "held words captured behind an enable or clock gate that a synchronized request or acknowledge opens"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "resets asserted asynchronously and released through reset_sync"
+reason = "each reset pin is ANDed with its reset_sync output, so assertion reaches the synchronous resets and the three handshake outputs at once, and release comes only through reset_sync's two flops"
 
 [[crossing]]
 scheme = "other"
