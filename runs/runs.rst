@@ -62,3 +62,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0
      - 14,113
+   * - 05 first whole sign-off
+     - 90,901 cells, ``OPEN_WARPS`` 2
+     - GDS, whole sign-off
+     - +34.0 (flow); slack passed
+     - 0
+     - +4.9 (flow); slack passed
+     - 0
+     - 178 (deck)
+     - 13,745
