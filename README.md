@@ -32,6 +32,11 @@ which ran out of memory. The reset crossing is listed with its reason and has
 not been run again since. RTL freeze has not been declared, so the outline
 still follows the synthesized cell area.
 
+Known weakness: with `OPEN_WARPS` = 2, closed warps of one tile can wait
+behind an open warp of the other tile, so the packer stalls for a flush
+interval with `warp_ready` high. A bench seed outside the sign-off set
+(`+test=workload +seed=55`) then measures 0.968 re-tests a cycle and fails.
+
 ## Targets and results
 
 The targets of the requirements are set against the measured results below.
