@@ -81,8 +81,12 @@ ended.
      - error
      - the reference read was stopped by the out-of-memory killer at 29 GB
 
-The clocks, sdc, constrained and exceptions checks had not ended when the
-record was written.
+The clocks, sdc, constrained and exceptions checks ended in an error: the
+shift-mode audit at the slow corner had not finished after 60 minutes, three
+times its time-out, and was stopped. The run's figures were a setup slack of
++48.5 ps, a hold slack of +2.8 ps, 59.6 mW of power on the workload, and
+90,893 synthesized cells. The record check failed because runs/signoff.csv
+has no row yet.
 
 4. Diagnosis and Fix
 ====================
@@ -94,7 +98,8 @@ now listed as 'other' with that reason, which the check prints as not
 verified. The slew misses sit on buffers that timing repair added, after
 routing; the next layout needs a slew margin in repair, or an ECO round. The
 DRC markers have not been traced yet. The rtl check must be repeated with the
-machine to itself.
+machine to itself, and the configuration now sets a patience of 6 for the
+shift-mode audit.
 
 5. Not Checked
 ==============

@@ -5,6 +5,9 @@
 include = "signoff/wfu.limits.toml"
 design  = "design.json"
 
+# the shift-mode audit at the slow corner ran past three times the time-out
+patience = 6
+
 [files]
 synth = "build/wfu/synth/wfu_synth.v"
 def   = "build/wfu/final/wfu_final.def"

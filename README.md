@@ -27,8 +27,10 @@ every corner, power and static IR drop, LVS, and the project's scan, reset,
 floorplan and withdrawn-macro checks.
 
 Open, each with its figure in [signoff/pending](signoff/pending): 178 DRC
-markers in two rules, 10 pins over the slew limit, and the RTL reference check,
-which ran out of memory. The reset crossing is listed with its reason and has
+markers in two rules, 10 pins over the slew limit, the RTL reference check,
+which ran out of memory, and the clocks, sdc, constrained and exceptions checks,
+whose shift-mode audit ran past its time-out (sign-off's own figures were
++48.5 ps setup and +2.8 ps hold). The reset crossing is listed with its reason and has
 not been run again since. RTL freeze has not been declared, so the outline
 still follows the synthesized cell area.
 
