@@ -337,6 +337,7 @@ package wfu_ref_pkg;
     quad_record       outstanding[int];
     int               credits;
     int               late_open[int];
+    longint           written[int];
     packer_prediction prediction;
 
     // expected event counts since the last clear
@@ -381,6 +382,7 @@ package wfu_ref_pkg;
       tiles.delete();
       outstanding.delete();
       late_open.delete();
+      written.delete();
       owed_total = 0;
       credits = RETEST_CREDITS;
       prediction.discard();
@@ -608,6 +610,7 @@ package wfu_ref_pkg;
       quad = outstanding[tag.index];
       outstanding.delete(tag.index);
       count[COUNT_RESULTS]++;
+      if (mask != 4'b0000) note_write({quad.fields.slot, quad.fields.position}, sequence_number);
       quad.resulted = 1;
       quad.result_mask = mask;
       quad.result_wrote = wrote;
@@ -633,9 +636,24 @@ package wfu_ref_pkg;
         return;
       end
       late_open[key]--;
+      note_write(key, sequence_number);
       quad.retired = 1;
       quad.retire_sequence = sequence_number;
       quad.retire_cycle = cycle;
+    endfunction
+
+    // Latest sequence number that a retire or result set as a stale bound at a position
+    function void note_write(int key, longint sequence_number);
+      if (!written.exists(key) || written[key] < sequence_number) written[key] = sequence_number;
+    endfunction
+
+    // No late quad out and no stale bound that a quad early-tested from now on could meet,
+    // even after the bound's rounding up to a multiple of 256
+    function bit fresh(bit slot, bit [7:0] position, longint next_sequence);
+      int key;
+      key = {slot, position};
+      if (!late_free(slot, position)) return 0;
+      return !written.exists(key) || next_sequence - written[key] > 600;
     endfunction
 
     function bit late_free(bit slot, bit [7:0] position);

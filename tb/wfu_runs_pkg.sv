@@ -260,6 +260,16 @@ package wfu_runs_pkg;
       return depth.plan(tile, position[7:0], late, pixels, mode, last);
     endfunction
 
+    // A position of the tile's slot where no quad from now on is held by a late count or bound
+    function int fresh_position(tile_record tile, int limit = 256);
+      int position;
+      for (int tries = 0; tries < 256; tries++) begin
+        position = random.below(limit);
+        if (model.fresh(tile.slot, position, depth.next_sequence)) return position;
+      end
+      return position;
+    endfunction
+
     // Two quads sent as quad 0 and quad 1 of one beat
     task send_pair(tile_record tile, int position, bit late0, bit late1, output quad_plan quads[2]);
       quads[0] = send(tile, position, late0, late0 ? DEPTH_MIXED : DEPTH_PASS);
@@ -1188,7 +1198,7 @@ package wfu_runs_pkg;
       calm();
       set_flush(interval);
       tile = new_tile();
-      quad = send(tile, random.below(256), 0, DEPTH_PASS);
+      quad = send(tile, fresh_position(tile), 0, DEPTH_PASS);
       wait_accepted(quad);
       wait_left(quad, flush_cycles(interval) + 100);
       // a quad held by a bound that is still live joins its warp after its result
@@ -1214,9 +1224,9 @@ package wfu_runs_pkg;
       calm();
       set_flush(24);
       tile = new_tile();
-      position = random.below(200);
+      position = fresh_position(tile, 200);
       first = send(tile, position, 0, DEPTH_PASS);
-      second = send(tile, position, 0, DEPTH_PASS);
+      second = send(tile, position, 0, DEPTH_EQUAL);
       wait_accepted(second);
       for (int k = 1; k <= 7; k++) begin
         wait_cycles(10);
@@ -1242,19 +1252,24 @@ package wfu_runs_pkg;
       calm();
       set_flush(255);
       tile = new_tile();
-      for (int k = 0; k < 5; k++) quads.push_back(send(tile, 40 + k, 0, DEPTH_PASS, k == 4));
+      for (int k = 0; k < 5; k++) begin
+        position = fresh_position(tile);
+        quads.push_back(send(tile, position, 0, DEPTH_PASS, k == 4));
+      end
       wait_accepted(quads[4]);
       `WAIT_UNTIL(model.waiting_quads() == 0, SETTLE_CYCLES, "an ended tile to leave")
+
+      // quads at one position open a warp each; equal depths keep every re-test passing
       quads.delete();
       tile = new_tile();
-      position = random.below(256);
-      for (int k = 0; k < OPEN_WARPS; k++) quads.push_back(send(tile, position, 0, DEPTH_PASS));
+      position = fresh_position(tile);
+      for (int k = 0; k < OPEN_WARPS; k++) quads.push_back(send(tile, position, 0, k == 0 ? DEPTH_PASS : DEPTH_EQUAL));
       wait_accepted(quads[OPEN_WARPS - 1]);
       wait_cycles(120);
       if (quads[0].left()) model.fail("an open warp closed before the flush interval");
-      quads.push_back(send(tile, position, 0, DEPTH_PASS));
-      wait_left(quads[0], 20);
-      if (quads[1].left()) model.fail("a fourth warp closed more than the oldest");
+      quads.push_back(send(tile, position, 0, DEPTH_EQUAL));
+      wait_left(quads[0], 40);
+      if (quads[1].left()) model.fail("a new warp at the open limit closed more than the oldest");
       void'(send(tile, (position + 1) % 256, 0, DEPTH_PASS, 1));
       drain();
       set_flush(FLUSH_RESET);
