@@ -571,8 +571,8 @@ tile that is younger than every open warp already holding its position. If
 there is none, a new warp is opened, closing the oldest open warp when
 ``OPEN_WARPS`` are open. A warp closes when it is full, when no quad has joined
 it for the flush interval, or when its tile can take no more quads. Closing a
-warp closes every older open warp of its tile. Warps leave in the order in which
-they were opened.
+warp closes every older open warp, of either tile, so that a closed warp never
+waits behind an open one. Warps leave in the order in which they were opened.
 
 9. Configuration Ring
 =====================

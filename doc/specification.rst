@@ -449,7 +449,9 @@ the replay-side quad.
 3. A warp closes when it is full, when no quad has joined it for the flush
    interval, or when its tile can take no more quads (its tile has ended and
    its slot holds no quad of it, as in section 4.7).
-4. Closing a warp closes every older open warp of its tile.
+4. Closing a warp closes every older open warp, of either tile. Warps leave
+   in age order, so an older open warp of the other tile would otherwise hold
+   a closed warp back until its flush interval ran out.
 5. Warps leave in the order in which they were opened, at most one a cycle.
 
 The packer keeps ``OPEN_WARPS`` + 1 warp registers. At most ``OPEN_WARPS`` of

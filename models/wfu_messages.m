@@ -226,10 +226,9 @@ end;
 procedure Close(w : warp_t);
 begin
   for v : warp_t do
+    -- every older warp closes too, since warps leave in age order
     if v <= w & v < warp_count then
-      if warps[v].tile = warps[w].tile then
-        warps[v].closed := true;
-      end;
+      warps[v].closed := true;
     end;
   end;
 end;

@@ -359,13 +359,13 @@ module warp_packer
       end
 
       // lane and room after this candidate; a full warp closes with every
-      // older warp of its tile
+      // older warp
       for (int w = 0; w < N; w++) begin
         if (placed_into[q][w]) begin
           place_lane[q] = allocated[w] ? 3'(added[w]) : 3'(warp_count[w] + added[w]);
           if (!allocated[w] && warp_count[w] + added[w] == 4'd7) begin
-            room_now = room_now & ~(placed_into[q] | (same_now & ~older[w]));
-            open_now = open_now & ~(placed_into[q] | (same_now & ~older[w]));
+            room_now = room_now & older[w];
+            open_now = open_now & older[w];
           end else begin
             room_now[w] = 1'b1;
           end
@@ -392,12 +392,11 @@ module warp_packer
       closing[w]    = forced_close[w]
                     || (present[w] && (closed[w] || finish_hit[w] || flush_hit[w] || next_count[w] == 4'd8));
     end
-    // closing a warp closes every older warp of its tile
+    // closing a warp closes every older warp, since warps leave in age order
     for (int w = 0; w < N; w++) begin
       next_closed[w] = closing[w];
       for (int v = 0; v < N; v++) begin
-        if (closing[v] && present[v] && older[w][v] && present[w]
-            && warp_slot[v] == warp_slot[w] && warp_tile[v] == warp_tile[w]) begin
+        if (closing[v] && present[v] && older[w][v] && present[w]) begin
           next_closed[w] = 1'b1;
         end
       end
