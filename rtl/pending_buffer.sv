@@ -283,13 +283,16 @@ module pending_buffer
         .gclk        (entry_clk)
       );
 
+      // the entry is read only while counted, so its data needs no reset
+      always_ff @(posedge entry_clk) begin
+        entry_q <= bank_rdata[{1'(s), landing_parity[s]}];
+      end
+
       always_ff @(posedge entry_clk) begin
         if (!rst_n) begin
-          entry_q <= '0;
-          late_q  <= 1'b0;
+          late_q <= 1'b0;
         end else begin
-          entry_q <= bank_rdata[{1'(s), landing_parity[s]}];
-          late_q  <= landing_late[s];
+          late_q <= landing_late[s];
         end
       end
 
