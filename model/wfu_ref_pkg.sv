@@ -275,15 +275,11 @@ package wfu_ref_pkg;
       open.delete();
     endfunction
 
-    // Close a warp and every older open warp of its tile
+    // Close a warp and every older open warp, of either tile
     function void close(int index);
-      bit [11:0] tile;
-      tile = open[index].tile;
       for (int i = index; i >= 0; i--) begin
-        if (open[i].tile == tile) begin
-          open[i].closed = 1;
-          open.delete(i);
-        end
+        open[i].closed = 1;
+        open.delete(i);
       end
     endfunction
 
@@ -315,11 +311,12 @@ package wfu_ref_pkg;
       if (open[target].ids.size() == WARP_LANES) close(target);
     endfunction
 
+    // An ended tile closes its warps and every older warp
     function void tile_end(bit [11:0] tile);
       for (int i = open.size() - 1; i >= 0; i--) begin
         if (open[i].tile == tile) begin
-          open[i].closed = 1;
-          open.delete(i);
+          close(i);
+          break;
         end
       end
     endfunction

@@ -270,6 +270,16 @@ package wfu_runs_pkg;
       return position;
     endfunction
 
+    // A fresh position that none of the taken positions matches
+    function int fresh_position_apart(tile_record tile, bit [255:0] taken);
+      int position;
+      for (int tries = 0; tries < 256; tries++) begin
+        position = fresh_position(tile);
+        if (!taken[position]) return position;
+      end
+      return position;
+    endfunction
+
     // Two quads sent as quad 0 and quad 1 of one beat
     task send_pair(tile_record tile, int position, bit late0, bit late1, output quad_plan quads[2]);
       quads[0] = send(tile, position, late0, late0 ? DEPTH_MIXED : DEPTH_PASS);
@@ -1218,19 +1228,26 @@ package wfu_runs_pkg;
       quad_plan   first;
       quad_plan   second;
       quad_plan   joins[$];
+      bit [255:0] taken;
       int         position;
       longint     stay;
       phase("a flushed warp closes the older one");
       calm();
       set_flush(24);
       tile = new_tile();
-      position = fresh_position(tile, 200);
+      position = fresh_position(tile);
+      taken = '0;
+      taken[position] = 1;
       first = send(tile, position, 0, DEPTH_PASS);
       second = send(tile, position, 0, DEPTH_EQUAL);
       wait_accepted(second);
+
+      // a join held for a re-test would let the older warp flush first
       for (int k = 1; k <= 7; k++) begin
         wait_cycles(10);
-        joins.push_back(send(tile, position + 8 * k, 0, DEPTH_PASS));
+        position = fresh_position_apart(tile, taken);
+        taken[position] = 1;
+        joins.push_back(send(tile, position, 0, DEPTH_PASS));
       end
       wait_left(second, 300);
       if (first.requested() || second.requested()) $display("a flushed warp closes the older one: quads re-tested, timing not judged");
@@ -1240,6 +1257,47 @@ package wfu_runs_pkg;
         if (first.record.left_cycle > second.record.left_cycle) model.fail("a younger warp left before the older one");
       end
       void'(send(tile, (position + 1) % 256, 0, DEPTH_PASS, 1));
+      drain();
+    endtask
+
+    // A younger warp that flushes also closes the older open warp of the other tile
+    task flush_closes_other_tile();
+      tile_record joined;
+      tile_record flushed;
+      quad_plan   first;
+      quad_plan   second;
+      bit [255:0] taken;
+      int         position;
+      longint     stay;
+      phase("a flushed warp closes the older one of the other tile");
+      calm();
+      set_flush(24);
+      joined = new_tile();
+      flushed = new_tile();
+      position = fresh_position(joined);
+      taken = '0;
+      taken[position] = 1;
+      first = send(joined, position, 0, DEPTH_PASS);
+      second = send(flushed, fresh_position(flushed), 0, DEPTH_PASS);
+      wait_accepted(second);
+
+      // joins keep the older warp from flushing, and six leave it short of full
+      for (int k = 1; k <= 6; k++) begin
+        wait_cycles(10);
+        position = fresh_position_apart(joined, taken);
+        taken[position] = 1;
+        void'(send(joined, position, 0, DEPTH_PASS));
+      end
+      wait_left(second, 300);
+      if (first.requested() || second.requested()) $display("a flushed warp closes the older one of the other tile: quads re-tested, timing not judged");
+      else begin
+        stay = second.record.left_cycle - second.record.accept_cycle;
+        if (stay > 24 + 16) model.fail($sformatf("a flushed warp left %0d cycles after its quad behind an open warp of the other tile, flush interval 24", stay));
+        if (!first.left() || first.record.left_cycle > second.record.left_cycle)
+          model.fail("a flushed warp left before the older warp of the other tile");
+      end
+      void'(send(joined, fresh_position_apart(joined, taken), 0, DEPTH_PASS, 1));
+      void'(send(flushed, fresh_position(flushed), 0, DEPTH_PASS, 1));
       drain();
     endtask
 
@@ -1553,6 +1611,7 @@ package wfu_runs_pkg;
       flush_check(21);
       flush_check(170);
       flush_closes_older();
+      flush_closes_other_tile();
       set_flush(FLUSH_RESET);
       close_checks();
       tile_index_next = 12'hFF8;
