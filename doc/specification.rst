@@ -978,8 +978,9 @@ sends results with corrupted tags.
      - tiles 7, 8 and 9 in slots 0, 1 and 0 with a quad of tile 7 re-tested
        while tile 9 is early-tested, slot reuse with tiles of one to six
        quads, flush intervals of 21 and 170, a flushed warp closing the older
-       warp of its tile, an ended tile leaving at once, a new warp past
-       ``OPEN_WARPS`` closing only the oldest, and tile indices that wrap
+       warp of its tile and the older open warp of the other tile, an ended
+       tile leaving at once, a new warp past ``OPEN_WARPS`` closing only the
+       oldest, and tile indices that wrap
    * - ``core_reset``
      - core resets alone at random points of the traffic, a beat, retire,
        result and credit in the first cycle after reset, a snapshot across
