@@ -20,7 +20,7 @@ read_constraints
 buffer_ports -inputs -outputs
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 detailed_placement
 optimize_mirroring

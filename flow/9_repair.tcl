@@ -24,7 +24,7 @@ report_stage 9_repair_start
 # routing adds.
 set setup_margin 10
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # --------------------------------------------------------------------------

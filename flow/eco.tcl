@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 check_slvt_share

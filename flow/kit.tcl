@@ -121,6 +121,11 @@ proc read_constraints {{modes func}} {
 # Stage figures
 # --------------------------------------------------------------------------
 
+# Routed wires add slew and load over the placement estimate, so repair
+# keeps this far below the Liberty limits (percent)
+set repair_slew_margin 20
+set repair_cap_margin  10
+
 # SLVT cells are held to the specification's share of all cells. Stages
 # that repair stop when the share passes it.
 set slvt_cap 35.0
