@@ -57,14 +57,14 @@ set_output_delay {*}$core -max 5000 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0    [get_ports $core_scan_outputs]
 
 # Rasterizer, depth unit and shader core ports carry nothing here, since
-# every register loads its scan input. They are bounded like asynchronous
-# ports to one shift cycle, so that no path goes untimed
+# every register loads its scan input. They keep half a shift cycle against
+# the core clock, like the scan ports, so that every path stays timed
 set core_inputs  [get_ports {rast_valid rast_data[*] dep_retire_* dep_retest_credit dep_result_* warp_ready}]
 set core_outputs [get_ports {rast_ready dep_retest_valid dep_retest_data[*] warp_valid warp_data[*]}]
-set_max_delay -ignore_clock_latency 10000 -from $core_inputs
-set_false_path -hold                       -from $core_inputs
-set_max_delay -ignore_clock_latency 10000 -to   $core_outputs
-set_false_path -hold                       -to   $core_outputs
+set_input_delay  {*}$core -max 5000 $core_inputs
+set_input_delay  {*}$core -min 0    $core_inputs
+set_output_delay {*}$core -max 5000 $core_outputs
+set_output_delay {*}$core -min 0    $core_outputs
 
 # Core reset is asserted without a clock and passes the synchronizer here
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
