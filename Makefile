@@ -218,7 +218,7 @@ check-selftest: $(SYNTH_NETLIST) $(MACRO_LIST)
 ci: ci-function ci-layout
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The withdrawn-macro check runs last, once the layout has written its views
 ci-layout: check-place equivalence layout-check ci-early
