@@ -78,9 +78,11 @@ module scoreboard (
   // ahead of the intake's epoch, and 0 once it has expired. A live bound lies
   // at most six epochs ahead, because at most 1,024 quads sit between the
   // early test and the intake.
-  logic [3:0] late_count    [POSITIONS];
-  logic [2:0] pending_count [POSITIONS];
-  logic [2:0] bound         [POSITIONS];
+  // Packed, so that no tool reads the tables as memories with a write port
+  // for each position
+  logic [POSITIONS-1:0][3:0] late_count;
+  logic [POSITIONS-1:0][2:0] pending_count;
+  logic [POSITIONS-1:0][2:0] bound;
 
   // --------------------------------------------------------------------------
   // Retire registers
@@ -215,9 +217,9 @@ module scoreboard (
   // Entry update
   // --------------------------------------------------------------------------
 
-  logic [3:0] late_next     [POSITIONS];
-  logic [2:0] pending_next  [POSITIONS];
-  logic [2:0] bound_next    [POSITIONS];
+  logic [POSITIONS-1:0][3:0] late_next;
+  logic [POSITIONS-1:0][2:0] pending_next;
+  logic [POSITIONS-1:0][2:0] bound_next;
   logic [POSITIONS-1:0] retire0_drop;
   logic [POSITIONS-1:0] retire1_drop;
 
