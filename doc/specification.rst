@@ -730,10 +730,10 @@ ring node and the ring pins.
    * - margin to a 235.9 um core
      - 235.9 - 185.76 = 50.1 um
    * - channel tracks
-     - 6 / 0.036 = 166 on M3, 6 / 0.048 = 125 on M5, 6 / 0.064 = 93 on M7,
-       384 in all
+     - 6 / 0.036 = 166 on M3, 6 / 0.048 = 125 on M5, 6 / 0.064 = 93 on M7
+       less 11 under an M7 supply strap, 373 in all
    * - channel load
-     - 2 x 139 = 278 signal pins, 72% of the tracks
+     - 2 x 139 = 278 signal pins, 75% of the tracks
 
 Slot 0 starts behind the free corner and slot 1 stands against the east edge
 of the core, so each slot keeps to its own half and the spare width of about
@@ -863,9 +863,13 @@ of them pad the scan links between neighbouring flops, which need hold in the
 ---------------
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
-M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the
-block's supply pins. Each macro's M4 supply stripes are crossed by the M5
-straps over it. Static IR drop is at most 2% per rail at the workload's power,
+M2 rails, M5 and M6 straps on a 5.4 um pitch, 0.544 um M7 straps on a 10.8 um
+pitch, and an M8 and M9 mesh of 1.6 um straps on a 21.6 um pitch whose M9
+straps are the block's supply pins. Each layer joins the next by its own
+vias, so no via stack leaves an M6 or M7 patch taller than the 0.64 um that
+the design rules allow on M6. Each macro's M4 supply stripes are crossed by
+M5 straps on a 2.16 um pitch, which join the core's M6 straps running over
+the macros. The M7 straps take 11 of the 93 M7 tracks of each channel. Static IR drop is at most 2% per rail at the workload's power,
 with 3 mW added for each macro (24 mW in all). The block is one flat level, so
 the whole 2% is measured from its own M9 pins.
 

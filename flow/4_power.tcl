@@ -99,36 +99,39 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # --------------------------------------------------------------------------
 
-# M8 straps lie in the gaps between M6 pairs, so that the via stacks from
-# M5 to M8 cross no M6 strap of the other net. Cut pitches keep V6 and V8
-# apart as the deck asks, which the technology LEF does not.
+# M7 straps carry the current from M6 up to M8. A stack from M5 straight
+# to M8 leaves M6 and M7 patches as tall as the M8 strap, beyond the
+# deck's largest M6 width. Cut pitches keep V6 and V8 apart as the deck
+# asks, which the technology LEF does not.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.700
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.6 -offset 2.750
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 9.200 -pitch 21.6 -offset 4.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # --------------------------------------------------------------------------
 # Macro grid
 # --------------------------------------------------------------------------
 
-# Dense M5 straps cross the macros' M4 supply stripes.
+# Dense M5 straps cross the macros' M4 supply stripes and join the core's
+# M6 straps, which run on over the macros with M7 and M8.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x64
 
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.960 -pitch 2.16 -offset 0.540
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 
