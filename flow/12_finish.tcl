@@ -1,5 +1,5 @@
 # ==========================================================================
-# 12_finish.tcl: fill, supplies, final layout and routed timing
+# 12_finish.tcl: fill, supplies, routed parasitics and timing
 # ==========================================================================
 
 source flow/kit.tcl
@@ -8,9 +8,6 @@ read_db $layout_dir/11_detailed_route.odb
 
 set ::clock_tree_built 1
 read_constraints $::env(MODES)
-
-set final_dir $layout_dir/final
-file mkdir $final_dir
 
 # --------------------------------------------------------------------------
 # Fill and supplies
@@ -29,20 +26,21 @@ global_connect
 check_placement
 
 # --------------------------------------------------------------------------
-# Final layout
+# Routed layout
 # --------------------------------------------------------------------------
 
 # The layout is written ahead of extraction, which drops the router's
 # patches from the database.
-write_db      $layout_dir/12_finish.odb
-write_def     $final_dir/wfu_final.def
-write_verilog -remove_cells $fillers $final_dir/wfu_final.v
+write_db $layout_dir/12_finish.odb
 
 # --------------------------------------------------------------------------
 # Routed timing
 # --------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# The ECO stage reads these parasitics, so that its database keeps the
+# router's patches
+extract_routed -for_timing
+write_spef $layout_dir/12_finish.spef
 
 report_clock_latency -clock clk
 report_checks -path_delay max -group_path_count 3

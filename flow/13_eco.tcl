@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl: timing repair round on the routed block
+# 13_eco.tcl: last repair round on the routed block, final layout
 # ==========================================================================
 
 source flow/kit.tcl
@@ -9,36 +9,21 @@ read_db $layout_dir/12_finish.odb
 set ::clock_tree_built 1
 read_constraints $::env(MODES)
 
-set block   [ord::get_db_block]
-set eco_dir $layout_dir/eco
-file mkdir $eco_dir
+set block     [ord::get_db_block]
+set eco_dir   $layout_dir/eco
+set final_dir $layout_dir/final
+file mkdir $eco_dir $final_dir
 
 # --------------------------------------------------------------------------
 # Parasitics
 # --------------------------------------------------------------------------
 
-# Sign-off's own parasitics are used where a sign-off run left them, one
-# file a corner under the kit's corner name. Otherwise the routed wires
-# are extracted here.
-set spef_dir $::env(ECO_PARASITICS)
-set spef_files {}
-foreach corner $::env(CORNERS) {
-  set spef $spef_dir/[dict get $corner_tags $corner].spef
-  if {[file exists $spef]} {
-    lappend spef_files $corner $spef
-  }
-}
-if {[llength $spef_files] == 2 * [llength $::env(CORNERS)]} {
-  foreach {corner spef} $spef_files {
-    read_spef -corner $corner $spef
-  }
-  puts "parasitics      sign-off's, from $spef_dir"
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-  puts "parasitics      extracted here, none complete in $spef_dir"
-}
+# The finishing stage's extraction, with via resistance, for every scene:
+# the kit has one set of extraction rules. A file read for one corner
+# leaves the other mode's scenes without wires.
+read_spef $layout_dir/12_finish.spef
 
-report_stage eco_start
+report_stage 13_eco_start
 
 # --------------------------------------------------------------------------
 # Cells before the edit
@@ -67,7 +52,7 @@ global_route -start_incremental
 
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 check_slvt_share
 
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -145,9 +130,17 @@ filler_placement $fillers
 global_connect
 check_placement
 
-write_db      $layout_dir/eco.odb
-write_def     $eco_dir/wfu_eco.def
-write_verilog -remove_cells $fillers $eco_dir/wfu_eco.v
+# --------------------------------------------------------------------------
+# Final layout
+# --------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-report_stage eco
+# Written ahead of extraction, which drops the router's patches
+write_db      $layout_dir/13_eco.odb
+write_def     $final_dir/wfu_final.def
+write_verilog -remove_cells $fillers $final_dir/wfu_final.v
+
+extract_routed -for_timing
+report_checks -path_delay max -group_path_count 3
+report_checks -path_delay min -group_path_count 3
+report_check_types -max_slew -max_capacitance -violators
+report_stage 13_eco

@@ -25,10 +25,9 @@ VIEW_DIR       ?= $(LAYOUT_DIR)/views
 FINAL_DEF      ?= $(FINAL_DIR)/wfu_final.def
 FINAL_GDS      ?= $(FINAL_DIR)/wfu_final.gds
 FINAL_NETLIST  ?= $(FINAL_DIR)/wfu_final.v
-ECO_PARASITICS ?= build/signoff/wfu/parasitics
 KLAYOUT        ?= klayout
 
-export CORNERS MODES ECO_PARASITICS
+export CORNERS MODES
 
 # --------------------------------------------------------------------------
 # Stage runner
@@ -96,9 +95,13 @@ $(LAYOUT_DIR)/11_detailed_route.odb: flow/11_detailed_route.tcl $(LAYOUT_DIR)/10
 $(LAYOUT_DIR)/12_finish.odb: flow/12_finish.tcl $(LAYOUT_DIR)/11_detailed_route.odb
 	$(call run_stage,12_finish)
 
-# The finishing stage writes the DEF and the netlist beside its database,
-# so rules that read them depend on the database.
-$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/12_finish.odb
+# The last repair round on the routed block, with the finishing stage's
+# parasitics. It writes the final DEF and netlist beside its database, so
+# rules that read them depend on the database.
+$(LAYOUT_DIR)/13_eco.odb: flow/13_eco.tcl $(LAYOUT_DIR)/12_finish.odb
+	$(call run_stage,13_eco)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/13_eco.odb
 
 # --------------------------------------------------------------------------
 # Final GDS
@@ -112,7 +115,7 @@ $(FINAL_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(MACRO_LIST)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(FINAL_DIR)
 
-$(FINAL_GDS): $(LAYOUT_DIR)/12_finish.odb $(FINAL_DIR)/klayout.lyt
+$(FINAL_GDS): $(LAYOUT_DIR)/13_eco.odb $(FINAL_DIR)/klayout.lyt
 	@start=$$(date +%s); \
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz \
 	  -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) -rd in_files='$(CELL_GDS)' \
@@ -133,7 +136,7 @@ $(LAYOUT_DIR)/7_detailed_place.png: flow/picture.tcl $(LAYOUT_DIR)/7_detailed_pl
 	echo "picture done in $$(( $$(date +%s) - start )) s"
 
 # The routed picture shows the signal wires over the cells.
-$(FINAL_DIR)/wfu_final.png: flow/picture.tcl $(LAYOUT_DIR)/12_finish.odb
+$(FINAL_DIR)/wfu_final.png: flow/picture.tcl $(LAYOUT_DIR)/13_eco.odb
 	@rm -f $@
 	@start=$$(date +%s); \
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ \
@@ -145,7 +148,7 @@ $(FINAL_DIR)/wfu_final.png: flow/picture.tcl $(LAYOUT_DIR)/12_finish.odb
 # The small routed picture of the README is committed, and this rule is its
 # generator.
 .PHONY: readme-picture
-readme-picture: $(LAYOUT_DIR)/12_finish.odb
+readme-picture: $(LAYOUT_DIR)/13_eco.odb
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$(LAYOUT_DIR)/readme_full.png PICTURE_CELLS_ONLY=1 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1
@@ -160,20 +163,20 @@ readme-picture: $(LAYOUT_DIR)/12_finish.odb
 $(LAYOUT_DIR)/timing_model.sdc: $(SDC_FUNC)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/wfu_%.lib $(VIEW_DIR)/wfu_%.spef: flow/views_timing.tcl $(LAYOUT_DIR)/12_finish.odb $(LAYOUT_DIR)/timing_model.sdc
+$(VIEW_DIR)/wfu_%.lib $(VIEW_DIR)/wfu_%.spef: flow/views_timing.tcl $(LAYOUT_DIR)/13_eco.odb $(LAYOUT_DIR)/timing_model.sdc
 	$(call run_script,views_timing,views_$*,VIEW_CORNER=$* SDC_FUNC=$(LAYOUT_DIR)/timing_model.sdc)
 
-$(VIEW_DIR)/wfu_%.sdc: flow/views_sdc.tcl $(LAYOUT_DIR)/12_finish.odb constraints/wfu_%.sdc
+$(VIEW_DIR)/wfu_%.sdc: flow/views_sdc.tcl $(LAYOUT_DIR)/13_eco.odb constraints/wfu_%.sdc
 	$(call run_script,views_sdc,views_$*,VIEW_MODE=$*)
 
-$(VIEW_DIR)/wfu.lef: flow/views_abstract.tcl $(LAYOUT_DIR)/12_finish.odb
+$(VIEW_DIR)/wfu.lef: flow/views_abstract.tcl $(LAYOUT_DIR)/13_eco.odb
 	$(call run_script,views_abstract,views_abstract,)
 
 $(VIEW_DIR)/wfu.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW_DIR)/wfu.v: $(LAYOUT_DIR)/12_finish.odb
+$(VIEW_DIR)/wfu.v: $(LAYOUT_DIR)/13_eco.odb
 	@mkdir -p $(@D)
 	cp $(FINAL_NETLIST) $@
 
@@ -186,20 +189,11 @@ VIEWS := $(VIEW_DIR)/wfu.gds $(VIEW_DIR)/wfu.lef $(VIEW_DIR)/wfu.v $(VIEW_DIR)/m
          $(foreach mode,$(MODES),$(VIEW_DIR)/wfu_$(mode).sdc)
 
 # --------------------------------------------------------------------------
-# ECO
-# --------------------------------------------------------------------------
-
-# A repair round on the routed block, with sign-off's parasitics where a
-# sign-off run left them.
-$(LAYOUT_DIR)/eco.odb: flow/eco.tcl $(LAYOUT_DIR)/12_finish.odb
-	$(call run_stage,eco)
-
-# --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 
 .PHONY: layout-floorplan layout-global-place layout-place layout-picture layout-check
-.PHONY: layout-clock-tree layout-route layout-final layout-views layout-eco layout-clock-check
+.PHONY: layout-clock-tree layout-route layout-final layout-views layout-clock-check
 
 layout-floorplan: $(LAYOUT_DIR)/5_scan.odb
 
@@ -217,8 +211,6 @@ layout-final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/wfu_final.png
 
 layout-views: layout-final $(VIEWS)
 
-layout-eco: $(LAYOUT_DIR)/eco.odb
-
 # The check reads the legal placement: cells of a global placement may
 # still stand in the channel keep-outs.
 CHECK_DB ?= $(LAYOUT_DIR)/7_detailed_place.odb
@@ -227,7 +219,7 @@ layout-check: $(CHECK_DB)
 	@CHECK_DB=$(CHECK_DB) $(PNR) flow/checks/floorplan.tcl
 
 # Insertion delay, skew and slew of the core clock, one corner a session
-CLOCK_CHECK_DB ?= $(LAYOUT_DIR)/12_finish.odb
+CLOCK_CHECK_DB ?= $(LAYOUT_DIR)/13_eco.odb
 
 layout-clock-check: $(CLOCK_CHECK_DB)
 	@failed=0; \

@@ -118,6 +118,30 @@ proc read_constraints {{modes func}} {
 }
 
 # --------------------------------------------------------------------------
+# Extraction
+# --------------------------------------------------------------------------
+
+# The technology LEF gives the cuts no resistance, so the routed wires are
+# extracted with the platform's via values, which the estimates use too.
+# They are read from the platform's RC settings (in kilohms there).
+proc extract_routed {args} {
+  set tech     [ord::get_db_tech]
+  set settings [open $::platform_dir/setRC.tcl]
+  set vias     0
+  foreach line [split [read $settings] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+      incr vias
+    }
+  }
+  close $settings
+  if {$vias == 0} {
+    error "no via resistance in $::platform_dir/setRC.tcl"
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$args
+}
+
+# --------------------------------------------------------------------------
 # Stage figures
 # --------------------------------------------------------------------------
 

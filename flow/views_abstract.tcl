@@ -3,6 +3,6 @@
 # ==========================================================================
 
 source flow/kit.tcl
-read_db $layout_dir/12_finish.odb
+read_db $layout_dir/13_eco.odb
 
 write_abstract_lef -bloat_occupied_layers $layout_dir/views/wfu.lef

@@ -9,11 +9,11 @@ source flow/kit.tcl
 # it stands without the procedure that chose them.
 set mode $::env(VIEW_MODE)
 read_libraries {slow fast}
-read_db $layout_dir/12_finish.odb
+read_db $layout_dir/13_eco.odb
 
 set ::clock_tree_built 1
 read_constraints $mode
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_routed -for_timing
 
 write_sdc $layout_dir/views/wfu_$mode.sdc
 report_stage views_$mode

@@ -9,13 +9,13 @@ source flow/kit.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $layout_dir/views
 read_libraries $corner
-read_db $layout_dir/12_finish.odb
+read_db $layout_dir/13_eco.odb
 
 # --------------------------------------------------------------------------
 # Parasitics
 # --------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 write_spef $view_dir/wfu_$corner.spef
 
 # --------------------------------------------------------------------------
