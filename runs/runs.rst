@@ -71,3 +71,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 178 (deck)
      - 13,745
+   * - 06 last RTL changes
+     - 88,347 cells, ``OPEN_WARPS`` 2
+     - detailed placement
+     - +78.7 (from -207.3)
+     - 0
+     - 
+     - 
+     - 
+     - 
