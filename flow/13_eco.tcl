@@ -53,6 +53,32 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
+
+# Scan enable and test mode are held constant in both modes, so the timer
+# carries no slew along their nets and repair passes them by, while the
+# sign-off slew check reads every net. One more round runs with both free,
+# and their values are set again after it.
+set test_ports [get_ports {scan_en test_mode}]
+set held       {}
+foreach mode $::env(MODES) {
+  if {[llength $::env(MODES)] > 1} {
+    set_mode $mode
+  }
+  foreach port $test_ports {
+    set name [get_full_name $port]
+    dict set held $mode $name [sta::pin_sim_logic_value [sta::find_pin $name]]
+  }
+  unset_case_analysis $test_ports
+}
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+dict for {mode values} $held {
+  if {[llength $::env(MODES)] > 1} {
+    set_mode $mode
+  }
+  dict for {port value} $values {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 check_slvt_share
 
 # Unchanged cells are locked, so that only new and resized cells move.
