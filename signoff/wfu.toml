@@ -5,7 +5,8 @@
 include = "signoff/wfu.limits.toml"
 design  = "design.json"
 
-# the shift-mode audit at the slow corner ran past three times the time-out
+# each mode's constraint audit at the slow corner takes about an hour on
+# this block (runs/07), past three times the time-out
 patience = 6
 
 [files]
@@ -24,6 +25,27 @@ sdc  = ["constraints/wfu_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/wfu_shift.sdc"]
+
+# Functional ports carry nothing in shift mode, where every register loads
+# its scan input. They keep half a shift cycle against the core clock, as
+# the scan ports do, so that every path in the mode stays timed.
+[[timing.port]]
+name = "rast_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "dep_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "warp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # --------------------------------------------------------------------------
 # Macros
