@@ -683,8 +683,9 @@ Every flop counts as its scan flop (``SDFHx1``, 0.365 um2, against 0.292 um2
 for ``DFFHQNx1``), the tap cells are included, and the height is rounded to
 whole pairs of rows. The plan's first estimate of about 7,200 um2 of cells
 gave a core of 199 x 124 um. The real netlist has almost twice that cell area,
-because the scoreboard alone takes about 45,000 cells, and the same formula
-gives the outline below (run 02).
+because the scoreboard alone takes about 45,000 cells. The outline below is
+the one fixed at RTL freeze, from the synthesized netlist of 88,347 cells
+(runs/06), and the flow's floorplan stage computes it the same way.
 
 .. list-table::
    :header-rows: 1
@@ -694,19 +695,21 @@ gives the outline below (run 02).
      - Value
    * - macro area
      - 8 x 702.24 = 5,617.92 um2
-   * - cells, scan flops and taps
-     - about 12,400 um2
+   * - cells with scan flops
+     - 11,278.1 um2, and 12,821 flops at 0.073 um2 more each, 12,212.4 um2
+   * - taps
+     - 111.0 um2 estimated
    * - core area at 52%
-     - (5,617.92 + 12,400) / 0.52 = 34,650 um2
+     - (5,617.92 + 12,212.4 + 111.0) / 0.52 = 34,503 um2
    * - height
-     - sqrt(34,650 / 1.6) = 147.2 um, 147.4 um in 546 rows
+     - sqrt(34,503 / 1.6) = 146.8 um, 146.88 um in 544 rows
    * - width
-     - 1.6 x 147.4 = 235.9 um
+     - 1.6 x 146.88 = 235.008 um in 4,352 sites
+   * - core
+     - 235.008 x 146.880 um = 34,518 um2, 51.98% used
    * - die
-     - core and a margin of 2.16 um on each side, 240.2 x 151.7 um
-
-The outline is fixed at RTL freeze from the synthesized cell area by the same
-arithmetic.
+     - core and a margin of 2.16 um on each side, 239.328 x 151.200 um =
+       36,186 um2
 
 9.2 Macro Row
 -------------
@@ -727,8 +730,8 @@ ring node and the ring pins.
      - Value
    * - row length
      - 25 + 8 x 16.72 + 4 x 6 + 3 x 1 = 185.76 um
-   * - margin to a 235.9 um core
-     - 235.9 - 185.76 = 50.1 um
+   * - margin to a 235.008 um core
+     - 235.008 - 185.76 = 49.25 um
    * - channel tracks
      - 6 / 0.036 = 166 on M3, 6 / 0.048 = 125 on M5, 6 / 0.064 = 93 on M7
        less 11 under an M7 supply strap, 373 in all
