@@ -977,7 +977,8 @@ sends results with corrupted tags.
        one cycle, sixteen late quads released behind a held quad, L at its
        limit, two retires at one position in one cycle, both quads of a beat
        at one position, an early head behind a released late quad, and every
-       position of both slots for releases, stale bounds and P in each lane
+       position of both slots for releases, stale bounds, P in each lane and
+       P raised by two held quads of one beat
    * - ``results``
      - results out of order, extra credits ignored, the in-flight table full
        at 32, stray results, and traffic with repeated and corrupted results

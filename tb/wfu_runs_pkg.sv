@@ -1081,6 +1081,45 @@ package wfu_runs_pkg;
       drain(8000);
     endtask
 
+    // Positions [base, base + count) of both slots behind a late quad whose retire is held back:
+    // one held quad, then two beats of two held quads at each position, so that the pending
+    // count rises by one and by two to 1, 3 and 5, and every quad must still be taken
+    task every_position_pairs(int base, int count);
+      tile_record tiles[2];
+      quad_plan   late[$];
+      quad_plan   pair[2];
+      quad_plan   last[2];
+      phase($sformatf("positions %0d to %0d: two held quads of one beat", base, base + count - 1));
+      calm();
+      depth.single_percent = 0;
+      depth.empty_percent = 0;
+      depth.transit_target = 16;
+      depth.stamp_per_cycle = 4;
+      depth.retire_manual = 1;
+      for (int side = 0; side < 2; side++) tiles[side] = new_tile();
+      for (int side = 0; side < 2; side++) begin
+        for (int position = base; position < base + count; position++) late.push_back(send(tiles[side], position, 1, DEPTH_FAIL));
+      end
+      `WAIT_UNTIL(late[late.size() - 1].left() && late[count - 1].left(), 2000, "the late quads of the chunk to leave")
+
+      // neighbouring positions share a beat, then both quads of a beat at one position
+      for (int side = 0; side < 2; side++) begin
+        for (int position = base; position < base + count; position++)
+          void'(send(tiles[side], position, 0, random.chance(70) ? DEPTH_PASS : DEPTH_MIXED));
+        for (int round = 0; round < 2; round++) begin
+          for (int position = base; position < base + count; position++) send_pair(tiles[side], position, 0, 0, pair);
+        end
+        pair[1].last = 1;
+        last[side] = pair[1];
+      end
+      `WAIT_UNTIL(last[0].accepted() && last[1].accepted(), 3000, "held pairs of one beat at pending counts up to 5")
+
+      wait_cycles(20);
+      depth.retire_manual = 0;
+      void'(depth.release_retires(0, -1));
+      drain(8000);
+    endtask
+
     // Every position of both slots with late quads out: an early quad behind them is held
     // by the late count alone, at the given count
     task every_position_late(int count);
@@ -1539,6 +1578,9 @@ package wfu_runs_pkg;
       every_position_pending(0, 100);
       every_position_pending(100, 100);
       every_position_pending(200, 56);
+      every_position_pairs(0, 102);
+      every_position_pairs(102, 102);
+      every_position_pairs(204, 52);
       every_position_late(2);
       every_position_late(4);
       every_position_late(8);
