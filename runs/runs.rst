@@ -80,3 +80,12 @@ sign-off. A record of each run stands beside this file.
      - 
      - 
      - 
+   * - 07 second whole sign-off
+     - 88,347 cells, ``OPEN_WARPS`` 2
+     - GDS, whole sign-off
+     - +29.7 (flow); +48.0 sign-off
+     - 0
+     - +11.0 (flow); +10.9 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,544
