@@ -89,3 +89,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,544
+   * - 08 recorded whole sign-off
+     - 88,347 cells, ``OPEN_WARPS`` 2
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +29.7 (flow); +48.0 sign-off
+     - 0
+     - +11.0 (flow); +10.9 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,544
