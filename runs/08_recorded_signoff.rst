@@ -27,7 +27,9 @@ The bench changed while the run was going. Its bench and gate-level
 simulation checks read the bench of commit ``fea4ab9``, and its mutants
 check the bench of commit ``572b484``, which adds the hazards run's check of
 P raised by two held quads of one beat. A clean clone of commit ``f70b7f2``
-then passed the bench, coverage and mutants checks of CI with the new bench.
+then passed the bench, coverage and mutants checks of CI with the new bench,
+and ``signoff run --only bench,gatesim`` on the same layout passed 16 of 16
+bench items and 24 of 24 gate-level items with it.
 
 3. Result
 =========
