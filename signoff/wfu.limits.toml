@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling, twice the 50,000 estimate
+cells = 100000                      # ceiling, twice the first 50,000 estimate
 
 [limits]
 ir_drop_pct = 2.0                   # static drop per rail
@@ -90,3 +90,8 @@ min = 1.0
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 5
+
+# outline fixed at RTL freeze: 239.328 x 151.200 um die, from 52% utilization at aspect 1.6
+[[goal]]
+figure = "die_area_um2"
+max = 36190
