@@ -79,6 +79,20 @@ proc chain_order {flops} {
   return [lmap entry [concat $lower $upper] {lindex $entry 0}]
 }
 
+# A chain ends on a register with a reset value, so that its scan output is
+# known once the reset has been applied. Synthesis names each register after
+# its cell type: $_SDFF* registers load a value in reset, $_DFF_P_ ones keep
+# their data. The last such register of the order moves to the end.
+proc end_on_reset_value {flops} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {[string match {*$_SDFF*} [[lindex $flops $index] getName]]} {
+      set last [lindex $flops $index]
+      return [concat [lreplace $flops $index $index] [list $last]]
+    }
+  }
+  error "scan chain of [llength $flops] flops holds no register with a reset value"
+}
+
 # Core flops are cut into bands of equal count from south to north, one
 # for each core chain. The last scan bit is the ring chain.
 set core_chains [expr {[llength [get_ports scan_in*]] - 1}]
@@ -88,9 +102,9 @@ set chains      {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * [llength $core_flops] / $core_chains}]
   set last  [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-  lappend chains $chain clk [chain_order [lrange $core_flops $first $last]]
+  lappend chains $chain clk [end_on_reset_value [chain_order [lrange $core_flops $first $last]]]
 }
-lappend chains $core_chains ring_clk [chain_order [dict get $domains ring_clk]]
+lappend chains $core_chains ring_clk [end_on_reset_value [chain_order [dict get $domains ring_clk]]]
 
 # --------------------------------------------------------------------------
 # Stitching
