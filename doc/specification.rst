@@ -665,7 +665,10 @@ stitched by location after the first global placement, into 16 core chains on
 ``scan_in`` and ``scan_out`` bits 0 to 15 and one ring chain on bit 16. The
 chains of one domain are balanced in length. The flops inside ``sync_cell``
 and ``reset_sync`` stay plain and lie outside every chain, and ``scan_en``
-gets a buffer tree.
+gets a buffer tree. Every chain ends on a flop that loads a value in reset,
+so that each ``scan_out`` bit is known once the core and ring resets have
+been applied. The prefetch entry data has no reset, so the stitching moves
+the last flop of the order that has one to the end of the chain.
 
 LVT is the main threshold voltage, for the flops and most of the logic. SLVT is
 used for the clock network and on critical paths, the scoreboard update first,
@@ -1121,8 +1124,12 @@ and a script that cannot run fails. They are listed below.
      - a pattern shifted through every chain of section 8 in ``shift`` comes
        out unchanged
    * - four-state reset check
-     - no control output (``rast_ready``, ``warp_valid``, ``dep_retest_valid``,
-       ``ring_out``) is unknown after each reset
+     - from an unknown state, with every input at 0 in ``func``, on the RTL
+       and the final netlist: ``rast_ready``, ``warp_valid`` and
+       ``dep_retest_valid`` are 0 in the core reset, ``rast_ready`` rises
+       within three cycles after it and the valids stay 0, every bit of
+       ``warp_data``, ``dep_retest_data`` and ``scan_out`` is known after
+       it, and ``ring_out`` is 0 in and after the ring reset
    * - withdrawn macro
      - ``fakeram_256x128`` absent from the derived macro list, every netlist
        and every layout; the check is also run on a netlist that holds the
