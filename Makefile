@@ -235,12 +235,44 @@ ci-early: $(PLACED_DEF)
 .PHONY: all
 all: macros synth layout-views
 
-# Every level from a clean checkout to GDS, then sign-off and own checks
+# Every level from a clean checkout to GDS, then the sign-off command and
+# every own check. Each step runs even when an earlier one failed, writes
+# its log and prints one result line. The target fails at the end if any
+# step failed or could not run. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_CORES   ?= 12
+SIGNOFF_FLAGS   ?=
+SIGNOFF_LOGS    := $(BUILD)/checks/signoff
+SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
+
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+	@log=$(SIGNOFF_LOGS)/$(1).log; \
+	start=$$(date +%s); \
+	if $(2) > $$log 2>&1; then result=PASS; else result=FAIL; fi; \
+	printf '%-18s %-4s %6d s  %s\n' '$(1)' $$result $$(( $$(date +%s) - start )) $$log | tee -a $(SIGNOFF_SUMMARY)
+endef
+
 .PHONY: signoff
-signoff: all
-	$(MAKE) equivalence EQUIV_STAGE=final EQUIV_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) check-macro layout-check layout-clock-check check-scan check-reset-x
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "sign-off of $$(git rev-parse HEAD 2>/dev/null || echo 'an unknown commit'), $(THREADS) layout threads, $(SIGNOFF_CORES) sign-off cores" \
+	  | tee $(SIGNOFF_SUMMARY)
+	$(call signoff_step,build,$(MAKE) all)
+	$(call signoff_step,equivalence,$(MAKE) equivalence EQUIV_STAGE=final EQUIV_NETLIST=$(FINAL_NETLIST))
+	$(call signoff_step,withdrawn-macro,$(MAKE) check-macro)
+	$(call signoff_step,floorplan-scan,$(MAKE) layout-check)
+	$(call signoff_step,clock-tree,$(MAKE) layout-clock-check)
+	$(call signoff_step,scan-shift,$(MAKE) check-scan)
+	$(call signoff_step,reset-x,$(MAKE) check-reset-x)
+	$(call signoff_step,sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
+	@grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/sign-off.log | tail -n 1 | tee -a $(SIGNOFF_SUMMARY) \
+	  || echo "sign-off: no verdict line" | tee -a $(SIGNOFF_SUMMARY)
+	@if grep -qE '^[a-z-]+ +FAIL ' $(SIGNOFF_SUMMARY); then \
+	  echo "make signoff: FAIL"; exit 1; \
+	fi; \
+	grep -qE '^SIGNOFF PASS $(DESIGN)' $(SIGNOFF_SUMMARY) || { echo "make signoff: FAIL, no SIGNOFF PASS"; exit 1; }; \
+	echo "make signoff: PASS"
 
 .PHONY: clean
 clean:
