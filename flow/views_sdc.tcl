@@ -11,9 +11,11 @@ set mode $::env(VIEW_MODE)
 read_libraries {slow fast}
 read_db $layout_dir/13_eco.odb
 
+# The reference registers are chosen as the constraints are read, so the
+# wires are extracted first.
+extract_routed -for_timing
 set ::clock_tree_built 1
 read_constraints $mode
-extract_routed -for_timing
 
 write_sdc $layout_dir/views/wfu_$mode.sdc
 report_stage views_$mode
