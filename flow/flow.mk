@@ -188,12 +188,34 @@ VIEWS := $(VIEW_DIR)/wfu.gds $(VIEW_DIR)/wfu.lef $(VIEW_DIR)/wfu.v $(VIEW_DIR)/m
          $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/wfu_$(corner).lib $(VIEW_DIR)/wfu_$(corner).spef) \
          $(foreach mode,$(MODES),$(VIEW_DIR)/wfu_$(mode).sdc)
 
+# The east-edge pin table of the integration notes is committed, and this
+# rule is its generator.
+doc/east_edge_pins.rst: flow/views_pins.tcl $(LAYOUT_DIR)/13_eco.odb doc/interface.rst
+	$(call run_script,views_pins,views_pins,)
+
+# The slow timing model as a cell of a small top, against the routed block:
+# port slack by interface
+.PHONY: check-timing-model
+check-timing-model: flow/views_check.tcl $(LAYOUT_DIR)/13_eco.odb $(VIEW_DIR)/wfu_slow.lib $(VIEW_DIR)/wfu_slow.spef
+	$(call run_script,views_check,views_check_block,CHECK_SIDE=block)
+	$(call run_script,views_check,views_check_model,CHECK_SIDE=model)
+	@cat $(LAYOUT_DIR)/checks/port_slack_model.txt
+
+# Hold buffers of the final layout by endpoint class and inserting stage.
+# HOLD_DIR holds the stage databases.
+HOLD_DIR ?= $(LAYOUT_DIR)
+
+.PHONY: layout-hold-report
+layout-hold-report: $(HOLD_DIR)/13_eco.odb
+	$(call run_script,checks/hold_buffers,hold_buffers,HOLD_DIR=$(HOLD_DIR))
+	@sed -n '/^hold buffers in/,$$p' $(LAYOUT_DIR)/logs/hold_buffers.log
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 
 .PHONY: layout-floorplan layout-global-place layout-place layout-picture layout-check
-.PHONY: layout-clock-tree layout-route layout-final layout-views layout-clock-check
+.PHONY: layout-clock-tree layout-route layout-final layout-views layout-clock-check doc-pins
 
 layout-floorplan: $(LAYOUT_DIR)/5_scan.odb
 
@@ -210,6 +232,8 @@ layout-route: $(LAYOUT_DIR)/11_detailed_route.odb
 layout-final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_DIR)/wfu_final.png
 
 layout-views: layout-final $(VIEWS)
+
+doc-pins: doc/east_edge_pins.rst
 
 # The check reads the legal placement: cells of a global placement may
 # still stand in the channel keep-outs.
