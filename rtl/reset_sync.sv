@@ -20,6 +20,9 @@ module reset_sync (
 
   // The pin asserts the output at once. The first stage keeps it asserted
   // after a pulse of a single edge, until the second stage has seen it.
-  assign rst_n_out = test_mode ? rst_n_in : (stage_one & stage_two & rst_n_in);
+  // The pin enters the gate once: fed to both terms of the bypass, it made
+  // the timing models count two inputs switching together and read the
+  // reset-gated outputs up to 16 ps late.
+  assign rst_n_out = rst_n_in & (test_mode | (stage_one & stage_two));
 
 endmodule
