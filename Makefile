@@ -265,6 +265,7 @@ signoff:
 	$(call signoff_step,clock-tree,$(MAKE) layout-clock-check)
 	$(call signoff_step,scan-shift,$(MAKE) check-scan)
 	$(call signoff_step,reset-x,$(MAKE) check-reset-x)
+	$(call signoff_step,timing-model,$(MAKE) check-timing-model)
 	$(call signoff_step,sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
 	@grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/sign-off.log | tail -n 1 | tee -a $(SIGNOFF_SUMMARY) \
 	  || echo "sign-off: no verdict line" | tee -a $(SIGNOFF_SUMMARY)

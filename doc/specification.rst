@@ -1130,6 +1130,10 @@ and a script that cannot run fails. They are listed below.
        within three cycles after it and the valids stay 0, every bit of
        ``warp_data``, ``dep_retest_data`` and ``scan_out`` is known after
        it, and ``ring_out`` is 0 in and after the ring reset
+   * - timing model read-back
+     - the slow timing model, timed as a cell of a small top under the
+       block's port budgets, gives the routed block's worst setup and hold
+       slack of each interface and direction within 5 ps
    * - withdrawn macro
      - ``fakeram_256x128`` absent from the derived macro list, every netlist
        and every layout; the check is also run on a netlist that holds the
