@@ -98,3 +98,30 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,544
+   * - 09 closure sign-off, one clean clone
+     - 87,747 cells, ``OPEN_WARPS`` 2
+     - GDS, ``make signoff``, SIGNOFF PASS
+     - +31.8 (flow); +41.4 sign-off
+     - 0
+     - +10.5 (flow); +10.4 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,746
+   * - 10 hold buffers by endpoint
+     - layout of run 09
+     - analysis
+     - 
+     - 
+     - +10.5 (flow)
+     - 
+     - 
+     - 
+   * - 11 timing model read-back
+     - layouts of runs 08 and 09
+     - hand-off views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
