@@ -863,7 +863,8 @@ split.
 Hold is repaired in both modes after the tree is built. Run 04 inserted about
 6,200 hold buffers, against the 1,800 first planned for the macro inputs. Most
 of them pad the scan links between neighbouring flops, which need hold in the
-``shift`` mode as well, and they fit within the outline.
+``shift`` mode as well, and they fit within the outline. The closure layout
+holds 7,225, of which 5,173 pad scan inputs (run 10).
 
 10.2 Power Grid
 ---------------
