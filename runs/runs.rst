@@ -125,3 +125,12 @@ sign-off. A record of each run stands beside this file.
      - 
      - 
      - 
+   * - 12 release run of 1.0
+     - 87,747 cells, ``OPEN_WARPS`` 2
+     - GDS, ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +31.8 (flow); +41.4 sign-off
+     - 0
+     - +10.5 (flow); +10.4 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,746
