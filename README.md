@@ -15,55 +15,89 @@ memory release withdrew `fakeram_256x128`; its capacity stays 131,072 bits.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run with its figures
-recorded (runs/08) ended in `SIGNOFF PASS wfu: 28 passed`, in both modes at
-the slow, typical and fast corners. Its layout was built from the RTL of
-commit `b21f4c1` and the flow of commit `a2190ca`, with the configuration of
-commit `fea4ab9`; the figures below come from that run unless a row names
-another. The bench's hazards run gained a check during that run, so its
-mutants check read the bench of commit `572b484` and its bench and
-gate-level checks the one before; a run of those two checks alone then
-passed with the new bench (runs/08, section 2).
+The block is **signed off** and released as version 1.0 (section below,
+runs/12). One `make signoff` from a fresh clone of commit
+`b1648b7`, with an empty build folder, ended in `SIGNOFF PASS wfu: 27
+passed` in both modes at the slow, typical and fast corners, and every own
+check of the project passed in the same run (runs/09). Its figures are
+recorded in `runs/signoff.csv` by that run, and the figures below come from
+it unless a row names another run.
 
-Closed: the full RTL with `OPEN_WARPS` = 2, frozen (section below); the
-testbench with all twelve runs passing, coverage of 99.9% of lines and 99.3%
-of branches, and mutants, all in CI; the Murphi models; the layout to GDS and
-hand-off views with an ECO stage at its end; and in the whole sign-off
-(runs/08): equivalence and the RTL proof, gate-level simulation, crossings,
-timing in both modes at every corner, slew and load, the constraint audits,
-power and static IR drop, DRC, LVS and the record of the figures. The
-project's scan, floorplan, clock-tree and withdrawn-macro checks pass on the
-final layout.
+Closed: the full RTL with `OPEN_WARPS` = 2, frozen, with one later change
+(below); the testbench with all twelve runs passing, coverage and mutants;
+the Murphi models; the layout to GDS and the hand-off views with an ECO
+stage at its end; every check of the sign-off command, among them
+equivalence and the RTL proof, gate-level simulation, crossings, timing in
+both modes at every corner, slew and load, the constraint audits, power and
+static IR drop, DRC, LVS and the die-area goal; and the project's own
+checks (final netlist equivalence, withdrawn macro, floorplan and scan,
+clock tree, scan shift, four-state reset, timing model read-back).
 
-Open: the project's four-state reset check fails on the final netlist.
-`scan_out[0]` stays unknown after the core reset, because core chain 0 now
-ends on a prefetch entry flop, whose data has no reset since runs/06. Every
-control output is known and at its reset value; the data outputs are known.
-Ending each chain on a flop with a reset would close it, and has not been
-done.
+Open: the shader-core owner's acceptance of the east-edge pin order
+(doc/integration.rst, section 10), the one exit criterion that waits on the
+owner and that the project cannot record.
 
 Known weaknesses:
 
+- The sign-off command found no lock beside the clone of run 09 and marked
+  its lock check not applicable. The release run ran beside the lock, where
+  it passed (runs/12).
 - The plan's clock tree, a placed trunk ending in a short H-tree with the
   tree builder below it, missed skew (187 ps, runs/03). The tree builder's
-  own tree from the south-west corner is used instead: 265.9 ps of
-  insertion and 27.2 ps of skew at SS, but the plan's 120 ps trunk and
-  200 ps local split is not kept (the trunk takes 162.5 ps at FF).
-- The flow inserted 6,562 hold buffers (4,337 after the clock tree, 867 at
-  global route and 1,358 in the ECO stage) against the plan's 1,800.
+  own tree from the south-west corner is used instead: 269.0 ps of
+  insertion and 23.6 ps of skew at SS, but the plan's 120 ps trunk and
+  200 ps local split is not kept.
+- The flow inserts 7,225 hold buffers against the plan's first budget of
+  1,800. Nearly three quarters pad scan links between neighbouring flops,
+  whose clocks share too little of the tree (runs/10).
 - The outline is 235.0 x 146.9 um, not the plan's 199 x 124 um, because the
   512-position scoreboard alone takes about 45,000 cells.
-- The sign-off's DRC deck runs on a sample of windows: two draws covered 77
-  windows each of the die's 384.
-- The RTL proof of the sign-off rests on 20,000 random cycles for 12,872 of
-  its 39,802 compare points; equivalence of the final netlist with the
+- The sign-off's DRC deck runs on a sample of 77 of the die's 384 windows.
+- The RTL proof of the sign-off rests on 20,000 random cycles for 12,869 of
+  its 39,802 compare points. Equivalence of the final netlist with the
   synthesized one is a full proof.
+- The macro's timing, power and IR drop figures rest on its typical-only
+  view and are estimates.
+
+## Release 1.0
+
+Version 1.0 is commit `aad46e7`. It was signed off by two runs of
+`make signoff` from fresh clones with empty build folders, whose layouts are
+identical:
+
+- runs/09, the closure run of commit `b1648b7` with `--record`:
+  `SIGNOFF PASS wfu: 27 passed`, every own check passing, 102 minutes. It
+  wrote `runs/signoff.csv`, which `aad46e7` adds.
+- runs/12, the release run of `aad46e7` with `--release`:
+  `SIGNOFF PASS wfu: 29 passed`, the lock compared and every recorded
+  figure matched, every own check passing, 111 minutes.
+
+The commits after `aad46e7` change documents and run records only, so their
+build inputs equal those of the release.
+
+Closed: the exit criteria that the project can meet. No netlist or layout
+holds `fakeram_256x128` and the buffer keeps its 131,072 bits; the testbench
+measures a replay latency of 3 cycles, 2.0 direct quads and 1.0 re-test a
+cycle; every target is met at the slow corner with 5% OCV and hold at the
+fast corner; and the hand-off views (GDS, LEF abstract, Liberty and SPEF
+for each corner, final netlist, SDC for each mode, derived macro list) are
+built by `make` and described in [doc/integration.rst](doc/integration.rst).
+
+Open: the shader-core owner's acceptance of the east-edge pin order, the
+table in section 10 of the integration notes, generated from the final
+layout by `make doc-pins`.
+
+Estimates: every figure that rests on the typical-only view of
+`fakeram_256x64`. These are the setup and hold of paths to and from the
+macros (derated by 10% at sign-off), the timing models' minimum period, the
+macro power (its Liberty power and 3 mW each), the total power of
+59.21 mW, and the static IR drop.
 
 ## RTL Freeze
 
-The RTL is frozen at commit `b21f4c1`. Every later RTL change needs a reason
-from a report, a review finding or a failing test. The frozen figures are
-listed below.
+The RTL was frozen at commit `b21f4c1`. Every later RTL change needs a reason
+from a report, a review finding or a failing test. The frozen figures, and
+the one later change, are listed below.
 
 | Item | Value | Source |
 |---|---|---|
@@ -73,6 +107,8 @@ listed below.
 | Core at 52% utilization and aspect 1.6 | 235.008 x 146.880 um, 34,518 um2, 51.98% used | floorplan stage, runs/06 |
 | Die | 239.328 x 151.200 um, 36,186 um2 | floorplan stage, runs/06 |
 | Macro row | 185.76 um of the 235.008 um core, 49.25 um spare | floorplan stage, runs/06 |
+| Later change | `e057020`: the reset synchronizer's output uses its pin once, same function, because the timing model read three outputs up to 15.7 ps late (runs/11) | runs/09 |
+| Synthesized cells after it | 87,747 (12,821 registers, 8 macros) | runs/09 |
 
 ## Targets and results
 
@@ -81,25 +117,27 @@ Figures name the run that gave them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns, slack >= 0 | +48.0 ps over 36 slack items; flow +29.7 ps | runs/08 |
-| Hold at FF and SS, both modes | slack >= 0 | +10.9 ps at FF; flow +11.0 ps | runs/08 |
-| Ring clock, scan shift | 10 ns | passes in both modes | runs/08 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.25 ns, slack >= 0 | +41.4 ps over 36 slack items; flow +31.8 ps | runs/09 |
+| Hold at FF and SS, both modes | slack >= 0 | +10.4 ps at FF; flow +10.5 ps | runs/09 |
+| Ring clock, scan shift | 10 ns | passes in both modes | runs/09 |
 | Placed setup slack at SS, ideal clocks | >= -62 ps | +78.7 ps | runs/06 |
-| Clock insertion delay over every sink, macros included | <= 350 ps | 265.9 ps at SS | clock check, runs/08 layout |
-| Clock skew over every sink | <= 80 ps | 27.2 ps at SS | clock check, runs/08 layout |
-| Slew | <= 0.32 ns | 0.245 ns worst, 0 pins over | runs/08 |
-| SLVT share of cells | <= 35% | 2.4% | flow report, runs/08 layout |
-| Starting utilization | 52% | 51.98% at the floorplan, 55.5% finished | runs/06, runs/08 |
-| Static IR drop per rail, 3 mW per macro | <= 2% | 0.93% VDD, 0.84% VSS | runs/08 |
-| Power at TT on the workload run | | 59.09 mW, of which 42.3 mW in the macros | runs/08 |
-| Direct quads a cycle | >= 2.0 | 2.0 | bench, runs/08 |
-| Re-tests a cycle | >= 1.0 | 1.0 | bench, runs/08 |
-| Replay latency on an isolated clear | <= 5 cycles | 3 | bench, runs/08 |
-| Cells | <= 100,000 | 88,347 synthesized, 106,493 finished | runs/06, runs/08 |
-| Coverage | >= 90% of lines and branches | 99.9% lines, 99.3% branches | runs/08 |
-| DRC | no marker in a judged rule | 0 markers on 77 of 384 windows, and on 77 more of a second draw | runs/08 |
-| Withdrawn `fakeram_256x128` in any netlist or layout | none | none | `make check-macro` |
+| Clock insertion delay over every sink, macros included | <= 350 ps | 269.0 ps at SS | clock check, runs/09 |
+| Clock skew over every sink | <= 80 ps | 23.6 ps at SS | clock check, runs/09 |
+| Slew | <= 0.32 ns | 0.249 ns worst, 0 pins over | runs/09 |
+| SLVT share of cells | <= 35% | 1.8% | flow report, runs/09 |
+| Starting utilization | 52% | 51.98% at the floorplan, 56.1% finished | runs/06, runs/09 |
+| Die area, fixed at RTL freeze | <= 36,190 um2 | 36,186 um2 | runs/09 |
+| Static IR drop per rail, 3 mW per macro | <= 2% | 0.93% VDD, 0.84% VSS | runs/09 |
+| Power at TT on the workload run | | 59.21 mW, of which 42.3 mW in the macros | runs/09 |
+| Direct quads a cycle | >= 2.0 | 2.0 | bench, runs/09 |
+| Re-tests a cycle | >= 1.0 | 1.0 | bench, runs/09 |
+| Replay latency on an isolated clear | <= 5 cycles | 3 | bench, runs/09 |
+| Cells | <= 100,000 | 87,747 synthesized, 106,638 finished | runs/09 |
+| Coverage | >= 90% of lines and branches | 99.9% lines, 99.7% branches | runs/09 |
+| DRC | no marker in a judged rule | 0 markers on 77 of 384 windows | runs/09 |
+| Withdrawn `fakeram_256x128` in any netlist or layout | none | none in 63 views and the macro list | `make check-macro`, runs/09 |
 | Pending-buffer capacity | 131,072 bits | 8 x 256 x 64 = 131,072 bits | RTL |
+| Timing model against the routed block, port slack | within 5 ps | within 1.2 ps on every interface | runs/11 |
 
 ## Building and testing
 
@@ -110,21 +148,25 @@ placed netlist with the RTL, the early sign-off on the placed layout, the
 floorplan and scan check on the detailed placement, and the withdrawn-macro
 check.
 
-| Target | What it builds or checks |
-|---|---|
-| `make` | macro list, synthesis, layout to GDS and the hand-off views |
-| `make ci` | the checks above, as CI runs them |
-| `make signoff` | everything from a clean checkout, then the whole sign-off and the own checks |
-| `make model` | the two Murphi models of the ordering rules (outside CI) |
-| `make check-scan`, `make check-reset-x` | scan shift through all 17 chains, four-state reset check |
-| `make layout-clock-check` | insertion delay and skew over every sink, macro pins included |
-| `make readme-picture` | the picture above |
+| Target | What it builds or checks | Time on this machine |
+|---|---|---|
+| `make` | macro list, synthesis, layout to GDS and the hand-off views, at 4 threads | 12 minutes (runs/09) |
+| `make ci` | the checks above, as CI runs them | 12 minutes (a clean clone of `aad46e7`) |
+| `make signoff` | `make`, then each own check and the sign-off command at 12 cores, one result line each; `SIGNOFF_FLAGS` passes `--record` or `--release` | 102 minutes (runs/09) |
+| `make model` | the two Murphi models of the ordering rules (outside CI) | |
+| `make check-scan`, `make check-reset-x` | scan shift through all 17 chains, four-state reset check | |
+| `make layout-check`, `make layout-clock-check` | floorplan and scan targets, insertion delay and skew over every sink | |
+| `make check-timing-model` | the slow timing model against the routed block at the ports | |
+| `make doc-pins` | the east-edge pin table of the integration notes | |
+| `make layout-hold-report` | hold buffers by endpoint and stage | |
+| `make readme-picture` | the picture above | |
 
-`runs/signoff.csv` holds the figures of the recorded run, as the sign-off
-command wrote them with `--record`. The hand-off views land in
-`build/wfu/views/`: GDS, LEF abstract, Liberty and SPEF for the slow, typical
-and fast corners, the final netlist, the SDC of each mode and the derived
-macro list.
+`make signoff` writes its summary to `build/wfu/checks/signoff/summary.txt`
+and fails at the end if any step failed or could not run. `runs/signoff.csv`
+holds the figures of the recorded run, as the sign-off command wrote them
+with `--record`. The hand-off views land in `build/wfu/views/`: GDS, LEF
+abstract, Liberty and SPEF for the slow, typical and fast corners, the final
+netlist, the SDC of each mode and the derived macro list.
 
 ## Tools
 
@@ -140,6 +182,9 @@ says which tool runs each step.
   with floorplan, clocking and the derived sizes and margins
 - [doc/interface.rst](doc/interface.rst): ports, fields, ordering, ring and
   resets, enough to verify from
+- [doc/integration.rst](doc/integration.rst): the integration notes, with
+  the hand-off views, outline, clocks, port budgets, resets, scan, power and
+  the east-edge pin order
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the
   run that covers each
 - [doc/models.rst](doc/models.rst): the Murphi models and their findings
