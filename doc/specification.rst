@@ -670,6 +670,17 @@ so that each ``scan_out`` bit is known once the core and ring resets have
 been applied. The prefetch entry data has no reset, so the stitching moves
 the last flop of the order that has one to the end of the chain.
 
+Once the clock trees are built, the chains are stitched again from whole
+leaves of the trees, because a link between two leaves sees the skew and
+derate of both branches and needs hold padding at the fast corner. The core
+leaves are taken from south to north by the mean height of their flops and
+cut into 16 chains of equal length, so that only a cut splits a leaf. Each
+chain visits its leaves east along the lower half of its band and west along
+the upper half, with leaves under one parent net kept together, and each
+leaf's flops are taken nearest first. The ring chain is ordered in the same
+way. In the 1.1 layout, 12,342 of the 12,792 links join flops on one leaf
+(run 13).
+
 LVT is the main threshold voltage, for the flops and most of the logic. SLVT is
 used for the clock network and on critical paths, the scoreboard update first,
 for at most 35% of the cells. RVT is used for leakage recovery.
@@ -862,9 +873,11 @@ split.
 
 Hold is repaired in both modes after the tree is built. Run 04 inserted about
 6,200 hold buffers, against the 1,800 first planned for the macro inputs. Most
-of them pad the scan links between neighbouring flops, which need hold in the
-``shift`` mode as well, and they fit within the outline. The closure layout
-holds 7,225, of which 5,173 pad scan inputs (run 10).
+of them padded the scan links between neighbouring flops on two leaves of the
+tree, which need hold in the ``shift`` mode as well. The closure layout of
+release 1.0 holds 7,225, of which 5,173 pad scan inputs (run 10). With the
+chains stitched by clock leaf, the 1.1 layout holds 2,611, of which 526 pad
+scan inputs and about 1,180 serve the macro inputs (run 13).
 
 10.2 Power Grid
 ---------------
@@ -1114,7 +1127,9 @@ and a script that cannot run fails. They are listed below.
      - the outline and utilization of section 9.1, the macro row, orientation,
        halos and keep-outs of section 9.2, the pin edges, spans and east-edge
        order of section 9.4, every scan flop chained with only synchronizer
-       flops left plain (section 8), and no signal wire above M7
+       flops left plain (section 8), and no signal wire above M7, on the
+       legal placement and again on the final layout with its chains
+       stitched by clock leaf
    * - clock tree check
      - the limits of section 10.1 over every sink, macro clock pins included,
        with the trunk and local figures reported

@@ -79,20 +79,6 @@ proc chain_order {flops} {
   return [lmap entry [concat $lower $upper] {lindex $entry 0}]
 }
 
-# A chain ends on a register with a reset value, so that its scan output is
-# known once the reset has been applied. Synthesis names each register after
-# its cell type: $_SDFF* registers load a value in reset, $_DFF_P_ ones keep
-# their data. The last such register of the order moves to the end.
-proc end_on_reset_value {flops} {
-  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {[string match {*$_SDFF*} [[lindex $flops $index] getName]]} {
-      set last [lindex $flops $index]
-      return [concat [lreplace $flops $index $index] [list $last]]
-    }
-  }
-  error "scan chain of [llength $flops] flops holds no register with a reset value"
-}
-
 # Core flops are cut into bands of equal count from south to north, one
 # for each core chain. The last scan bit is the ring chain.
 set core_chains [expr {[llength [get_ports scan_in*]] - 1}]
@@ -138,11 +124,6 @@ proc remove_dangling {net} {
   }
 }
 
-# SDFHx1 has only QN, so each flop inverts the shifted bit. A chain of odd
-# length hands the complement of its input to its output. The record names
-# the flops as the netlist does, without the database's escapes.
-set record [open $layout_dir/scan_chains.txt w]
-puts $record "# chain  input  output  clock  length  inverting, then its flops from input to output"
 set scan_wire 0
 foreach {chain clock flops} $chains {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
@@ -161,14 +142,6 @@ foreach {chain clock flops} $chains {
   remove_dangling $old_net
   $scan_out connect $previous
 
-  set length    [llength $flops]
-  set inverting [expr {$length % 2 ? "yes" : "no"}]
-  puts $record "chain $chain [$scan_in getName] [$scan_out getName] $clock $length $inverting"
-  foreach inst $flops {
-    puts $record "  [string map {\\ ""} [$inst getName]]"
-  }
-  puts [format "chain %-3d %-8s %5d flops, inverting %s" $chain $clock $length $inverting]
-
   # Wire estimate
   set from [[lindex [$scan_in getBPins] 0] getBBox]
   set x [$from xMin]
@@ -180,7 +153,7 @@ foreach {chain clock flops} $chains {
     set y $next_y
   }
 }
-close $record
+write_chain_record $chains
 puts [format "scan wire       %.0f um by Manhattan distance" [expr {double($scan_wire) / $micron}]]
 
 # --------------------------------------------------------------------------

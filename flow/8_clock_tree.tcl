@@ -231,6 +231,234 @@ foreach pair $pairs {
 }
 
 # --------------------------------------------------------------------------
+# Scan chains by clock leaf
+# --------------------------------------------------------------------------
+
+# Linked flops on two leaves of the tree see the skew and derate spread of
+# both branches, which hold repair pads at the fast corner. With the tree
+# built, the chains are cut again from whole leaves: the flops on one clock
+# net follow each other, so nearly every link stays on one leaf. Chain
+# count, domains and balanced lengths stay as placed.
+
+# Shift pins and scan outputs reached from a net through repeaters. Each
+# path gives the pin on the net that starts it, its end, and its repeaters.
+proc shift_paths {net} {
+  set paths {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend paths [list $iterm $inst {}]
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      foreach path [shift_paths [[$inst findITerm Y] getNet]] {
+        lassign $path start end repeaters
+        lappend paths [list $iterm $end [concat [list $inst] $repeaters]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend paths [list $bterm [$bterm getName] {}]
+    }
+  }
+  return $paths
+}
+
+# A chain as stitched: its flops, the net into the first one, the pin that
+# leads from the last one to the scan output, and the repeaters on its links
+proc trace_chain {chain} {
+  set net       [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  set flops     {}
+  set input_net ""
+  set repeaters {}
+  while {1} {
+    set paths [shift_paths $net]
+    if {[llength $paths] != 1} {
+      error "chain $chain has [llength $paths] next stages after [llength $flops] flops"
+    }
+    lassign [lindex $paths 0] start end through
+    lappend repeaters {*}$through
+    if {$end eq "scan_out\[$chain\]"} {
+      return [list $flops $input_net $start $repeaters]
+    }
+    if {[string match scan_out* $end]} {
+      error "chain $chain ends on $end"
+    }
+    if {$input_net eq ""} {
+      set input_net [[$end findITerm SI] getNet]
+    }
+    lappend flops $end
+    set net [[$end findITerm QN] getNet]
+  }
+}
+
+# Leaves of a chain in a loop through its band: east along the lower half
+# and back west along the upper half. Leaves under one parent net follow
+# each other, so that links between leaves share all but the last buffer.
+proc leaf_order {flops} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set heights [lsort -integer [lmap inst $flops {lindex [$inst getLocation] 1}]]
+  set middle  [lindex $heights [expr {[llength $heights] / 2}]]
+
+  set halves  {lower {} upper {}}
+  set parents {}
+  dict for {name members} $leaves {
+    set x [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [$inst getLocation] 0}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [$inst getLocation] 1}]] / [llength $members]}]
+    set half   [expr {$y < $middle ? "lower" : "upper"}]
+    set parent [leaf_parent [[ord::get_db_block] findNet $name]]
+    dict lappend halves $half [list $members $x $parent]
+    dict lappend parents $half,$parent $x
+  }
+
+  set order {}
+  set previous [list 0 $middle]
+  foreach half {lower upper} {
+    set keyed {}
+    foreach leaf [dict get $halves $half] {
+      lassign $leaf members x parent
+      set xs [dict get $parents $half,$parent]
+      lappend keyed [list $members [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $x $parent]
+    }
+    set keyed [lsort -index 3 $keyed]
+    if {$half eq "lower"} {
+      set keyed [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    } else {
+      set keyed [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 $keyed]]
+    }
+    foreach leaf $keyed {
+      set path [nearest_path [lindex $leaf 0] $previous]
+      lappend order {*}$path
+      set previous [[lindex $path end] getLocation]
+    }
+  }
+  return $order
+}
+
+# The net above a leaf's driver, or the leaf itself at the root
+proc leaf_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          return [[$input getNet] getName]
+        }
+      }
+    }
+  }
+  return [$net getName]
+}
+
+# Flops of one leaf from the one nearest a point, each to the nearest left
+proc nearest_path {members from} {
+  set path {}
+  lassign $from x y
+  while {[llength $members] > 0} {
+    set best     0
+    set distance ""
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      lassign [[lindex $members $index] getLocation] next_x next_y
+      set step [expr {abs($next_x - $x) + abs($next_y - $y)}]
+      if {$distance eq "" || $step < $distance} {
+        set best     $index
+        set distance $step
+      }
+    }
+    set inst [lindex $members $best]
+    lappend path $inst
+    set members [lreplace $members $best $best]
+    lassign [$inst getLocation] x y
+  }
+  return $path
+}
+
+set core_chains [expr {[llength [get_ports scan_in*]] - 1}]
+set traced      {}
+set core_flops  {}
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  dict set traced $chain [trace_chain $chain]
+  if {$chain < $core_chains} {
+    lappend core_flops {*}[lindex [dict get $traced $chain] 0]
+  }
+}
+
+# Core leaves are taken from south to north by their mean height and cut
+# into chains of equal count, so only a cut splits a leaf.
+set leaf_height {}
+foreach inst $core_flops {
+  dict lappend leaf_height [[[$inst findITerm CLK] getNet] getName] [lindex [$inst getLocation] 1]
+}
+set by_leaf [lsort -real -index 1 [lsort -index 2 [lmap inst $core_flops {
+  set leaf    [[[$inst findITerm CLK] getNet] getName]
+  set heights [dict get $leaf_height $leaf]
+  list $inst [expr {double([tcl::mathop::+ {*}$heights]) / [llength $heights]}] $leaf}]]]
+set by_leaf [lmap entry $by_leaf {lindex $entry 0}]
+
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * [llength $by_leaf] / $core_chains}]
+  set last  [expr {($chain + 1) * [llength $by_leaf] / $core_chains - 1}]
+  lappend chains $chain clk [end_on_reset_value [leaf_order [lrange $by_leaf $first $last]]]
+}
+lappend chains $core_chains ring_clk [end_on_reset_value [leaf_order [lindex [dict get $traced $core_chains] 0]]]
+
+# Each shift pin takes the output net of the flop before it. Repeaters left
+# driving nothing go, with their nets.
+set repeaters {}
+foreach {chain clock flops} $chains {
+  lassign [dict get $traced $chain] old_flops input_net output_pin chain_repeaters
+  lappend repeaters {*}$chain_repeaters
+  set previous $input_net
+  foreach inst $flops {
+    set shift [$inst findITerm SI]
+    $shift disconnect
+    $shift connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $output_pin disconnect
+  $output_pin connect $previous
+}
+
+set repeater_names [lsort -unique [lmap inst $repeaters {$inst getName}]]
+set removed 1
+set idle    0
+while {$removed} {
+  set removed 0
+  foreach name $repeater_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]] > 0 || [llength [$output getITerms]] > 1} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr idle
+    set removed 1
+  }
+}
+
+set same_leaf 0
+set links     0
+foreach {chain clock flops} $chains {
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    incr links
+    if {[[[lindex $flops $index] findITerm CLK] getNet] eq [[[lindex $flops [expr {$index - 1}]] findITerm CLK] getNet]} {
+      incr same_leaf
+    }
+  }
+}
+puts "scan links      $same_leaf of $links on one leaf, $idle idle repeaters removed"
+write_chain_record $chains
+
+# --------------------------------------------------------------------------
 # Legal placement and figures
 # --------------------------------------------------------------------------
 

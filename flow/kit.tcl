@@ -249,3 +249,40 @@ proc report_route_estimate {stage} {
   }
   close $report
 }
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# A chain ends on a register with a reset value, so that its scan output is
+# known once the reset has been applied. Synthesis names each register after
+# its cell type: $_SDFF* registers load a value in reset, $_DFF_P_ ones keep
+# their data. The last such register of the order moves to the end.
+proc end_on_reset_value {flops} {
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {[string match {*$_SDFF*} [[lindex $flops $index] getName]]} {
+      set last [lindex $flops $index]
+      return [concat [lreplace $flops $index $index] [list $last]]
+    }
+  }
+  error "scan chain of [llength $flops] flops holds no register with a reset value"
+}
+
+# SDFHx1 has only QN, so each flop inverts the shifted bit. A chain of odd
+# length hands the complement of its input to its output. The record names
+# the flops as the netlist does, without the database's escapes. Chains are
+# given as a list of chain number, clock and flops.
+proc write_chain_record {chains} {
+  set record [open $::layout_dir/scan_chains.txt w]
+  puts $record "# chain  input  output  clock  length  inverting, then its flops from input to output"
+  foreach {chain clock flops} $chains {
+    set length    [llength $flops]
+    set inverting [expr {$length % 2 ? "yes" : "no"}]
+    puts $record "chain $chain scan_in\[$chain\] scan_out\[$chain\] $clock $length $inverting"
+    foreach inst $flops {
+      puts $record "  [string map {\\ ""} [$inst getName]]"
+    }
+    puts [format "chain %-3d %-8s %5d flops, inverting %s" $chain $clock $length $inverting]
+  }
+  close $record
+}
