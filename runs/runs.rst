@@ -134,3 +134,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,746
+   * - 13 hold recovery, chains by clock leaf
+     - 87,747 cells, ``OPEN_WARPS`` 2
+     - ECO stage, hold buffer report
+     - +40.5 (flow)
+     - 0
+     - +12.5 (flow)
+     - 0
+     - 
+     - 13,284
