@@ -193,6 +193,16 @@ VIEWS := $(VIEW_DIR)/wfu.gds $(VIEW_DIR)/wfu.lef $(VIEW_DIR)/wfu.v $(VIEW_DIR)/m
 doc/east_edge_pins.rst: flow/views_pins.tcl $(LAYOUT_DIR)/13_eco.odb doc/interface.rst
 	$(call run_script,views_pins,views_pins,)
 
+# The timing model tables of the integration notes, read from the models
+# at 20 ps of slew and 4 fF, to paste. Only the slow and fast models give
+# figures there.
+TIMING_MODEL_LIBS := $(foreach corner,slow typical fast,$(VIEW_DIR)/wfu_$(corner).lib)
+
+.PHONY: doc-timing-figures
+doc-timing-figures: scripts/timing_model_figures.tcl $(TIMING_MODEL_LIBS)
+	$(TCLSH) scripts/timing_model_figures.tcl $(VIEW_DIR)/wfu_slow.lib $(VIEW_DIR)/wfu_fast.lib \
+	  $(VIEW_DIR)/timing_model_figures.rst
+
 # The slow timing model as a cell of a small top, against the routed block:
 # port slack by interface
 .PHONY: check-timing-model
@@ -242,7 +252,8 @@ CHECK_DB ?= $(LAYOUT_DIR)/7_detailed_place.odb
 layout-check: $(CHECK_DB)
 	@CHECK_DB=$(CHECK_DB) $(PNR) flow/checks/floorplan.tcl
 
-# Insertion delay, skew and slew of the core clock, one corner a session
+# Insertion delay and skew of both clocks and clock pin slew, one corner a
+# session
 CLOCK_CHECK_DB ?= $(LAYOUT_DIR)/13_eco.odb
 
 layout-clock-check: $(CLOCK_CHECK_DB)

@@ -1,5 +1,5 @@
 # ==========================================================================
-# clock_tree.tcl: core clock insertion, skew and slew at one corner
+# clock_tree.tcl: clock insertion, skew and slew at one corner
 # ==========================================================================
 
 source flow/kit.tcl
@@ -65,26 +65,37 @@ note "corner" "$corner, [expr {$routed ? "extracted wires" : "placement estimate
 
 # Every register clock pin and every macro clock pin on clk. Clock gates
 # pass the clock on and are no sinks.
-proc on_core_clock {pin} {
-  return [expr {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]}]
+proc on_clock {pin name} {
+  return [expr {$name in [lmap clock [get_property $pin clocks] {get_name $clock}]}]
 }
 
-set sinks {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock"] {
-  set cell [get_cells -of_objects $pin]
-  if {![string match ICG* [get_property $cell ref_name]] && ![get_property $cell is_macro] && [on_core_clock $pin]} {
-    lappend sinks $pin
+proc register_sinks {name} {
+  set found {}
+  foreach pin $::register_clock_pins {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]] && ![get_property $cell is_macro] && [on_clock $pin $name]} {
+      lappend found $pin
+    }
   }
+  return $found
 }
 
+set register_clock_pins [get_pins -of_objects [get_cells -hierarchical *] -filter "is_register_clock"]
+set sinks [register_sinks clk]
+
+# The timer may count a macro clock pin among the register clock pins, so
+# a pin is added once.
+set sink_names [lmap pin $sinks {get_full_name $pin}]
 set macros {}
 set joined 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros [$inst getName]
     set pin [sta::db_to_sta_pin [$inst findITerm clk]]
-    if {[$pin net] ne "NULL" && [on_core_clock $pin]} {
-      lappend sinks $pin
+    if {[$pin net] ne "NULL" && [on_clock $pin clk]} {
+      if {[get_full_name $pin] ni $sink_names} {
+        lappend sinks $pin
+      }
       incr joined
     }
   }
@@ -250,6 +261,79 @@ note "trunk" [format "%.1f ps to the latest local tree, %.1f ps between local tr
   $trunk_worst $trunk_skew $trunk_budget]
 note "local" [format "%.1f ps in the slowest local tree, %.1f ps inside one local tree, budget %.0f ps" \
   $local_worst $local_skew $local_budget]
+
+# --------------------------------------------------------------------------
+# Ring clock
+# --------------------------------------------------------------------------
+
+# ring_clk has its own small tree from its pin on the south edge. Its
+# register sinks, those behind its clock gates included, are held to the
+# core clock's limits. A missing clock or an empty tree fails at every
+# corner.
+proc behind_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+    set input [clock_input [$driver getInst]]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+set ring_sinks {}
+if {[llength [get_clocks -quiet ring_clk]] == 0} {
+  check "ring_clk sinks" 0 "no clock ring_clk in the constraints"
+} else {
+  set ring_sinks [register_sinks ring_clk]
+  set ring_gated 0
+  foreach pin $ring_sinks {
+    incr ring_gated [behind_gate $pin]
+  }
+  check "ring_clk sinks" [expr {[llength $ring_sinks] > 0}] \
+    "[llength $ring_sinks] register clock pins, $ring_gated behind clock gates"
+}
+
+if {[llength $ring_sinks] > 0} {
+  set latest   {}
+  set earliest {}
+  foreach pin $ring_sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      check "ring_clk arrivals" 0 "no arrival at [get_full_name $pin]"
+      continue
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival [get_full_name $pin]]
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival [get_full_name $pin]]
+    }
+  }
+  if {$latest ne ""} {
+    set ring_insertion [lindex $latest 0]
+    set ring_skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+
+    set detail_insertion [format "%.1f ps at %s, limit %.0f ps" $ring_insertion [lindex $latest 1] $insertion_limit]
+    set detail_skew      [format "%.1f ps over %d sinks, earliest %s, limit %.0f ps" $ring_skew [llength $ring_sinks] [lindex $earliest 1] $skew_limit]
+
+    if {$corner eq "slow"} {
+      check "ring_clk insertion delay" [expr {$ring_insertion <= $insertion_limit}] $detail_insertion
+      check "ring_clk skew" [expr {$ring_skew <= $skew_limit}] $detail_skew
+    } else {
+      note "ring_clk insertion delay" $detail_insertion
+      note "ring_clk skew" $detail_skew
+    }
+  }
+}
 
 # --------------------------------------------------------------------------
 # Verdict

@@ -1,0 +1,407 @@
+# ==========================================================================
+# timing_model_figures.tcl: port group figures of the timing models
+# ==========================================================================
+
+if {[llength $argv] != 3} {
+    puts stderr "usage: tclsh timing_model_figures.tcl SLOW_LIB FAST_LIB OUTPUT"
+    exit 2
+}
+lassign $argv slow_lib fast_lib output
+file delete $output
+
+# Conditions of the integration notes, in ps and fF
+set clock_slew 20.0
+set data_slew  20.0
+set load       4.0
+
+# Port groups as label, port names and clock. A label may take the bits
+# with an arc (%1$d) and all bits (%2$d) of its group.
+set input_groups {
+    {``rast_valid``, ``rast_data`` (%1$d of %2$d bits)}
+        {rast_valid rast_data} clk
+    {depth-unit inputs (%2$d bits)}
+        {dep_retire_* dep_retest_credit dep_result_*} clk
+    {``warp_ready``}
+        {warp_ready} clk
+    {``ring_in``, to ``ring_clk``}
+        {ring_in} ring_clk
+}
+set output_groups {
+    {``rast_ready``}
+        {rast_ready} clk
+    {``dep_retest_valid``, ``dep_retest_data``}
+        {dep_retest_valid dep_retest_data} clk
+    {``warp_valid``, ``warp_data`` (%1$d of %2$d bits)}
+        {warp_valid warp_data} clk
+    {``ring_out``, from ``ring_clk``}
+        {ring_out} ring_clk
+}
+
+# --------------------------------------------------------------------------
+# Liberty reader
+# --------------------------------------------------------------------------
+
+# A group is a list of type, name, attributes and child groups. Text that
+# is neither a group nor an attribute stops the read.
+proc read_liberty {path} {
+    if {![file isfile $path]} {
+        error "$path: no such file"
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    regsub -all {/\*.*?\*/} $text " " text
+    regsub -all {\\\n} $text " " text
+
+    set pattern {(\w+)\s*\(([^)]*)\)\s*\{|(\})|(\w+)\s*:\s*([^;]*);|(\w+)\s*\(([^)]*)\)\s*;?}
+    set rest [string trim [regsub -all $pattern $text ""]]
+    if {$rest ne ""} {
+        error "$path: not understood: [string range $rest 0 80]"
+    }
+
+    set stack [list [list root "" {} {}]]
+    foreach {match type name close attribute value complex arguments} [regexp -all -inline $pattern $text] {
+        if {$type ne ""} {
+            lappend stack [list $type [string trim $name " \""] {} {}]
+        } elseif {$close ne ""} {
+            if {[llength $stack] < 2} {
+                error "$path: unbalanced braces"
+            }
+            set group [lindex $stack end]
+            set stack [lrange $stack 0 end-1]
+            lset stack end 3 end+1 $group
+        } else {
+            if {$attribute ne ""} {
+                set key $attribute
+                set value [string trim $value " \""]
+            } else {
+                set key $complex
+                set value [lmap item [split $arguments ,] {string trim $item " \""}]
+                if {$key in {index_1 index_2 values}} {
+                    set value [numbers $path [string map {\" ,} $arguments]]
+                }
+            }
+            set attributes [lindex $stack end 2]
+            dict set attributes $key $value
+            lset stack end 2 $attributes
+        }
+    }
+    if {[llength $stack] != 1} {
+        error "$path: unbalanced braces"
+    }
+    set library [lindex $stack 0 3 0]
+    if {[lindex $library 0] ne "library"} {
+        error "$path: no library group"
+    }
+    return $library
+}
+
+proc numbers {path text} {
+    set found {}
+    foreach item [split $text ,] {
+        set item [string trim $item]
+        if {$item eq ""} {
+            continue
+        }
+        if {![string is double -strict $item]} {
+            error "$path: '$item' is not a number"
+        }
+        lappend found $item
+    }
+    return $found
+}
+
+proc children {group type} {
+    set found {}
+    foreach child [lindex $group 3] {
+        if {[lindex $child 0] eq $type} {
+            lappend found $child
+        }
+    }
+    return $found
+}
+
+# An attribute, or the default where one is given and the group has none
+proc attribute {group key args} {
+    set attributes [lindex $group 2]
+    if {[dict exists $attributes $key]} {
+        return [dict get $attributes $key]
+    }
+    if {[llength $args]} {
+        return [lindex $args 0]
+    }
+    error "[lindex $group 0] [lindex $group 1]: no $key"
+}
+
+# --------------------------------------------------------------------------
+# Table lookup
+# --------------------------------------------------------------------------
+
+# Linear between the two nearest index points, and beyond the ends along
+# the end segment, as timers do
+proc interpolate {points values at} {
+    if {[llength $points] == 1} {
+        return [lindex $values 0]
+    }
+    set index 0
+    while {$index < [llength $points] - 2 && $at > [lindex $points [expr {$index + 1}]]} {
+        incr index
+    }
+    lassign [lrange $points $index [expr {$index + 1}]] x0 x1
+    lassign [lrange $values $index [expr {$index + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+}
+
+# The table's value at the conditions, in library units. The template
+# names the variable of each index.
+proc lookup {templates table conditions} {
+    set name [lindex $table 1]
+    set values [attribute $table values]
+    if {$name eq "scalar"} {
+        if {[llength $values] != 1} {
+            error "scalar table with [llength $values] values"
+        }
+        return [lindex $values 0]
+    }
+    if {![dict exists $templates $name]} {
+        error "table template $name not defined"
+    }
+    set template [dict get $templates $name]
+
+    set axes {}
+    foreach number {1 2} {
+        set key variable_$number
+        if {![dict exists [lindex $template 2] $key]} {
+            break
+        }
+        set variable [dict get [lindex $template 2] $key]
+        if {![dict exists $conditions $variable]} {
+            error "table template $name: variable $variable not known"
+        }
+        if {[dict exists [lindex $table 2] index_$number]} {
+            set points [dict get [lindex $table 2] index_$number]
+        } else {
+            set points [attribute $template index_$number]
+        }
+        lappend axes $points [dict get $conditions $variable]
+    }
+
+    if {[llength $axes] == 2} {
+        lassign $axes points at
+        if {[llength $values] != [llength $points]} {
+            error "table $name: [llength $values] values for [llength $points] points"
+        }
+        return [interpolate $points $values $at]
+    }
+    if {[llength $axes] != 4} {
+        error "table template $name has no variable"
+    }
+    lassign $axes rows row_at columns column_at
+    if {[llength $values] != [llength $rows] * [llength $columns]} {
+        error "table $name: [llength $values] values for [llength $rows] x [llength $columns] points"
+    }
+    set row_values {}
+    for {set row 0} {$row < [llength $rows]} {incr row} {
+        set first [expr {$row * [llength $columns]}]
+        lappend row_values [interpolate $columns [lrange $values $first [expr {$first + [llength $columns] - 1}]] $column_at]
+    }
+    return [interpolate $rows $row_values $row_at]
+}
+
+# --------------------------------------------------------------------------
+# Arcs of one model
+# --------------------------------------------------------------------------
+
+# Pins of the cell, those inside a bus group too
+proc pins_of {group} {
+    set found {}
+    foreach child [lindex $group 3] {
+        if {[lindex $child 0] in {pin bus}} {
+            lappend found $child
+        }
+        if {[lindex $child 0] eq "bus"} {
+            lappend found {*}[pins_of $child]
+        }
+    }
+    return $found
+}
+
+# Each arc as port, clock, timing type and its values in ps. The models
+# hold the early times of an arc in its group with an sdf_cond, and that
+# group's type is marked early.
+proc model_arcs {path} {
+    set library [read_liberty $path]
+    set cells [children $library cell]
+    if {[llength $cells] != 1} {
+        error "$path: [llength $cells] cells, one expected"
+    }
+
+    set scales {ps 1.0 ns 1000.0}
+    if {![regexp {^1(ps|ns)$} [attribute $library time_unit] match time_unit]} {
+        error "$path: time unit [attribute $library time_unit] not known"
+    }
+    lassign [attribute $library capacitive_load_unit] count capacitance_unit
+    set capacitance_unit [string tolower $capacitance_unit]
+    if {$count != 1 || $capacitance_unit ni {ff pf}} {
+        error "$path: capacitance unit $count $capacitance_unit not known"
+    }
+    set time_scale [dict get $scales $time_unit]
+    set load_scale [expr {$capacitance_unit eq "ff" ? 1.0 : 1000.0}]
+    set conditions [dict create \
+        related_pin_transition       [expr {$::clock_slew / $time_scale}] \
+        input_net_transition         [expr {$::clock_slew / $time_scale}] \
+        constrained_pin_transition   [expr {$::data_slew / $time_scale}] \
+        total_output_net_capacitance [expr {$::load / $load_scale}]]
+
+    set templates {}
+    foreach template [children $library lu_table_template] {
+        dict set templates [lindex $template 1] $template
+    }
+
+    set arcs {}
+    set ports {}
+    foreach pin [pins_of [lindex $cells 0]] {
+        set port [lindex $pin 1]
+        set direction [attribute $pin direction]
+        if {[lindex $pin 0] eq "pin"} {
+            dict set ports $port $direction
+        }
+        foreach timing [children $pin timing] {
+            set clock [attribute $timing related_pin ""]
+            set type  [attribute $timing timing_type]
+            if {[dict exists [lindex $timing 2] sdf_cond]} {
+                append type " early"
+            }
+            set tables {}
+            set values {}
+            foreach table [lindex $timing 3] {
+                if {[lindex $table 0] in {cell_rise cell_fall rise_constraint fall_constraint}} {
+                    if {[catch {lookup $templates $table $conditions} value]} {
+                        error "$path: pin $port, $type to $clock: $value"
+                    }
+                    lappend tables [lindex $table 0]
+                    lappend values [expr {$value * $time_scale}]
+                }
+            }
+            set tables [lsort $tables]
+            if {$tables ni {{cell_fall cell_rise} {fall_constraint rise_constraint}}} {
+                error "$path: pin $port, $type to $clock has tables {$tables}, a rise and fall pair expected"
+            }
+            lappend arcs [list $port $clock $type $values]
+        }
+    }
+    return [list $ports $arcs]
+}
+
+# --------------------------------------------------------------------------
+# Figures by port group
+# --------------------------------------------------------------------------
+
+# Bus bits are matched by the name of their bus
+proc in_group {port names} {
+    regsub {\[\d+\]$} $port "" base
+    foreach name $names {
+        if {[string match $name $base]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Worst value of one arc type over a group, the larger or smaller of its
+# rise and fall tables, with its port and the number of ports with the arc
+proc worst {model names direction clock type pick} {
+    lassign $model ports arcs
+    set best {}
+    set timed {}
+    foreach arc $arcs {
+        lassign $arc port arc_clock arc_type values
+        if {$arc_clock ne $clock || $arc_type ne $type || ![in_group $port $names]} {
+            continue
+        }
+        if {[dict get $ports $port] ne $direction} {
+            continue
+        }
+        dict set timed $port 1
+        set value [tcl::mathfunc::$pick {*}$values]
+        if {$best eq "" || ($pick eq "max" ? $value > [lindex $best 0] : $value < [lindex $best 0])} {
+            set best [list $value $port]
+        }
+    }
+    if {$best eq ""} {
+        error "no $type arc to $clock on [join $names {, }]"
+    }
+    return [list {*}$best [dict size $timed]]
+}
+
+# Every figure of a row must cover the same ports. The label takes their
+# number and the number of ports in the group.
+proc row_label {label model names direction figures} {
+    set timed [lsort -unique [lmap figure $figures {lindex $figure 2}]]
+    if {[llength $timed] != 1} {
+        error "[join $names {, }]: arcs on [join $timed { or }] ports, depending on the figure"
+    }
+    set all 0
+    dict for {port port_direction} [lindex $model 0] {
+        if {$port_direction eq $direction && [in_group $port $names]} {
+            incr all
+        }
+    }
+    return [format $label $timed $all]
+}
+
+proc table_rows {header widths rows} {
+    set lines [list ".. list-table::" "   :header-rows: 1" "   :widths: $widths" ""]
+    foreach row [concat [list $header] $rows] {
+        lappend lines "   * - [lindex $row 0]"
+        foreach cell [lrange $row 1 end] {
+            lappend lines "     - $cell"
+        }
+    }
+    return [join $lines \n]
+}
+
+# Figures
+if {[catch {
+    set slow [model_arcs $slow_lib]
+    set fast [model_arcs $fast_lib]
+
+    set input_rows {}
+    set notes {}
+    foreach {label names clock} $input_groups {
+        set figures [list \
+            [worst $slow $names input $clock setup_rising max] \
+            [worst $slow $names input $clock hold_rising max] \
+            [worst $fast $names input $clock hold_rising max]]
+        set label [row_label $label $slow $names input $figures]
+        lappend input_rows [list $label {*}[lmap figure $figures {format "%.1f ps" [lindex $figure 0]}]]
+        lappend notes [format "%-48s setup slow %s, hold slow %s, hold fast %s" $label {*}[lmap figure $figures {lindex $figure 1}]]
+    }
+
+    set output_rows {}
+    foreach {label names clock} $output_groups {
+        set figures [list \
+            [worst $slow $names output $clock rising_edge max] \
+            [worst $fast $names output $clock {rising_edge early} min]]
+        set label [row_label $label $slow $names output $figures]
+        lappend output_rows [list $label {*}[lmap figure $figures {format "%.1f ps" [lindex $figure 0]}]]
+        lappend notes [format "%-48s latest slow %s, earliest fast %s" $label {*}[lmap figure $figures {lindex $figure 1}]]
+    }
+} message]} {
+    puts stderr "timing_model_figures: $message"
+    exit 1
+}
+
+# List tables of the integration notes
+set fragment [join [list \
+    [table_rows {Inputs {Setup, slow} {Hold, slow} {Hold, fast}} {40 20 20 20} $input_rows] \
+    [table_rows {Outputs {Latest, slow} {Earliest, fast}} {52 24 24} $output_rows]] \n\n]
+
+set channel [open $output w]
+puts $channel $fragment
+close $channel
+puts $fragment
+puts ""
+puts "worst ports"
+puts [join $notes \n]
+puts "written to $output"
