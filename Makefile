@@ -261,7 +261,7 @@ signoff:
 	$(call signoff_step,build,$(MAKE) all)
 	$(call signoff_step,equivalence,$(MAKE) equivalence EQUIV_STAGE=final EQUIV_NETLIST=$(FINAL_NETLIST))
 	$(call signoff_step,withdrawn-macro,$(MAKE) check-macro)
-	$(call signoff_step,floorplan-scan,$(MAKE) layout-check)
+	$(call signoff_step,floorplan-scan,$(MAKE) layout-check && $(MAKE) layout-check CHECK_DB=$(LAYOUT_DIR)/13_eco.odb)
 	$(call signoff_step,clock-tree,$(MAKE) layout-clock-check)
 	$(call signoff_step,scan-shift,$(MAKE) check-scan)
 	$(call signoff_step,reset-x,$(MAKE) check-reset-x)
