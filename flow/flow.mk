@@ -194,14 +194,22 @@ doc/east_edge_pins.rst: flow/views_pins.tcl $(LAYOUT_DIR)/13_eco.odb doc/interfa
 	$(call run_script,views_pins,views_pins,)
 
 # The timing model tables of the integration notes, read from the models
-# at 20 ps of slew and 4 fF, to paste. Only the slow and fast models give
-# figures there.
+# at 20 ps of slew and 4 fF, to paste. The port groups come from the slow
+# and fast models, the clock and reset arcs from all three.
 TIMING_MODEL_LIBS := $(foreach corner,slow typical fast,$(VIEW_DIR)/wfu_$(corner).lib)
 
 .PHONY: doc-timing-figures
 doc-timing-figures: scripts/timing_model_figures.tcl $(TIMING_MODEL_LIBS)
-	$(TCLSH) scripts/timing_model_figures.tcl $(VIEW_DIR)/wfu_slow.lib $(VIEW_DIR)/wfu_fast.lib \
-	  $(VIEW_DIR)/timing_model_figures.rst
+	$(TCLSH) scripts/timing_model_figures.tcl $(TIMING_MODEL_LIBS) $(VIEW_DIR)/timing_model_figures.rst
+
+# The layout figures of the integration notes: outline, pins and supply of
+# the abstract, power grid, scan chains, port budget references and macro
+# list, read from the final layout and its views
+.PHONY: doc-layout-figures
+doc-layout-figures: flow/views_figures.tcl $(LAYOUT_DIR)/13_eco.odb $(VIEW_DIR)/wfu.lef \
+                    $(VIEW_DIR)/wfu_func.sdc $(VIEW_DIR)/wfu_shift.sdc $(VIEW_DIR)/macro_list.txt
+	$(call run_script,views_figures,views_figures,VIEW_DIR=$(VIEW_DIR))
+	@cat $(VIEW_DIR)/layout_figures.txt
 
 # The slow timing model as a cell of a small top, against the routed block:
 # port slack by interface

@@ -1,12 +1,12 @@
 # ==========================================================================
-# timing_model_figures.tcl: port group figures of the timing models
+# timing_model_figures.tcl: port, clock and reset figures of the timing models
 # ==========================================================================
 
-if {[llength $argv] != 3} {
-    puts stderr "usage: tclsh timing_model_figures.tcl SLOW_LIB FAST_LIB OUTPUT"
+if {[llength $argv] != 4} {
+    puts stderr "usage: tclsh timing_model_figures.tcl SLOW_LIB TYPICAL_LIB FAST_LIB OUTPUT"
     exit 2
 }
-lassign $argv slow_lib fast_lib output
+lassign $argv slow_lib typical_lib fast_lib output
 file delete $output
 
 # Conditions of the integration notes, in ps and fF
@@ -226,9 +226,9 @@ proc pins_of {group} {
     return $found
 }
 
-# Each arc as port, clock, timing type and its values in ps. The models
-# hold the early times of an arc in its group with an sdf_cond, and that
-# group's type is marked early.
+# Each arc as port, clock, timing type, its values in ps and their tables.
+# The models hold the early times of an arc in its group with an sdf_cond,
+# and that group's type is marked early.
 proc model_arcs {path} {
     set library [read_liberty $path]
     set cells [children $library cell]
@@ -283,11 +283,10 @@ proc model_arcs {path} {
                     lappend values [expr {$value * $time_scale}]
                 }
             }
-            set tables [lsort $tables]
-            if {$tables ni {{cell_fall cell_rise} {fall_constraint rise_constraint}}} {
+            if {[lsort $tables] ni {{cell_fall cell_rise} {fall_constraint rise_constraint}}} {
                 error "$path: pin $port, $type to $clock has tables {$tables}, a rise and fall pair expected"
             }
-            lappend arcs [list $port $clock $type $values]
+            lappend arcs [list $port $clock $type $values $tables]
         }
     }
     return [list $ports $arcs]
@@ -361,10 +360,74 @@ proc table_rows {header widths rows} {
     return [join $lines \n]
 }
 
+# --------------------------------------------------------------------------
+# Clock and reset arcs
+# --------------------------------------------------------------------------
+
+# One table of the one arc of a type on a port. Every sink takes the rising
+# clock edge, so clock tree paths are read from their rise tables.
+proc arc_value {model port clock type table} {
+    set found {}
+    foreach arc [lindex $model 1] {
+        lassign $arc arc_port arc_clock arc_type values tables
+        if {$arc_port eq $port && $arc_clock eq $clock && $arc_type eq $type} {
+            lappend found [lindex $values [lsearch -exact $tables $table]]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "$port: [llength $found] $type arcs to '$clock', one expected"
+    }
+    return [lindex $found 0]
+}
+
+# Bits of a group that no arc of the type reaches, as bus ranges from the
+# highest bit down
+proc untimed {model names direction clock type} {
+    lassign $model ports arcs
+    set timed {}
+    foreach arc $arcs {
+        lassign $arc port arc_clock arc_type
+        if {$arc_clock eq $clock && $arc_type eq $type} {
+            dict set timed $port 1
+        }
+    }
+    set bits {}
+    dict for {port port_direction} $ports {
+        if {$port_direction ne $direction || ![in_group $port $names] || [dict exists $timed $port]} {
+            continue
+        }
+        if {![regexp {^(.*)\[(\d+)\]$} $port match bus bit]} {
+            error "$port has no $type arc to $clock"
+        }
+        dict lappend bits $bus $bit
+    }
+    set ranges {}
+    foreach bus [lsort [dict keys $bits]] {
+        set run {}
+        foreach bit [lsort -integer -decreasing [dict get $bits $bus]] {
+            if {[llength $run] && $bit != [lindex $run end] - 1} {
+                lappend ranges [bit_range $bus $run]
+                set run {}
+            }
+            lappend run $bit
+        }
+        lappend ranges [bit_range $bus $run]
+    }
+    return [expr {[llength $ranges] ? [join $ranges {, }] : "none"}]
+}
+
+proc bit_range {bus run} {
+    if {[llength $run] == 1} {
+        return "``$bus\[[lindex $run 0]\]``"
+    }
+    return "``$bus\[[lindex $run 0]:[lindex $run end]\]``"
+}
+
 # Figures
 if {[catch {
-    set slow [model_arcs $slow_lib]
-    set fast [model_arcs $fast_lib]
+    set slow    [model_arcs $slow_lib]
+    set typical [model_arcs $typical_lib]
+    set fast    [model_arcs $fast_lib]
 
     set input_rows {}
     set notes {}
@@ -387,6 +450,33 @@ if {[catch {
         lappend output_rows [list $label {*}[lmap figure $figures {format "%.1f ps" [lindex $figure 0]}]]
         lappend notes [format "%-48s latest slow %s, earliest fast %s" $label {*}[lmap figure $figures {lindex $figure 1}]]
     }
+
+    set models [list $slow $typical $fast]
+    set arc_rows {}
+    foreach clock {clk ring_clk} {
+        lappend arc_rows [list "``$clock`` clock tree path, fastest to slowest sink" {*}[lmap model $models {
+            format "%.1f to %.1f ps" \
+                [arc_value $model $clock "" min_clock_tree_path cell_rise] \
+                [arc_value $model $clock "" max_clock_tree_path cell_rise]}]]
+    }
+    lappend arc_rows [list "``clk`` minimum period" {*}[lmap model $models {
+        format "%.1f ps" [lindex [worst $model clk input clk minimum_period max] 0]}]]
+    foreach {reset clock} {rst_n clk ring_rst_n ring_clk} {
+        lappend arc_rows [list "``$reset`` setup to ``$clock``" {*}[lmap model $models {
+            format "%.1f ps" [lindex [worst $model $reset input $clock setup_rising max] 0]}]]
+    }
+    foreach {reset port} {rst_n rast_ready rst_n warp_valid rst_n dep_retest_valid ring_rst_n ring_out} {
+        lappend arc_rows [list "``$reset`` to ``$port``" {*}[lmap model $models {
+            format "%.1f ps" [lindex [worst $model $port output $reset combinational max] 0]}]]
+    }
+
+    set untimed_rows {}
+    foreach {groups direction type} [list $input_groups input setup_rising $output_groups output rising_edge] {
+        foreach {label names clock} $groups {
+            set label [row_label $label $slow $names $direction [list [worst $slow $names $direction $clock $type max]]]
+            lappend untimed_rows [list $label [untimed $slow $names $direction $clock $type]]
+        }
+    }
 } message]} {
     puts stderr "timing_model_figures: $message"
     exit 1
@@ -395,7 +485,9 @@ if {[catch {
 # List tables of the integration notes
 set fragment [join [list \
     [table_rows {Inputs {Setup, slow} {Hold, slow} {Hold, fast}} {40 20 20 20} $input_rows] \
-    [table_rows {Outputs {Latest, slow} {Earliest, fast}} {52 24 24} $output_rows]] \n\n]
+    [table_rows {Outputs {Latest, slow} {Earliest, fast}} {52 24 24} $output_rows] \
+    [table_rows {Arc Slow Typical Fast} {40 20 20 20} $arc_rows] \
+    [table_rows {Ports {Bits without an arc}} {40 60} $untimed_rows]] \n\n]
 
 set channel [open $output w]
 puts $channel $fragment
