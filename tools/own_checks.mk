@@ -1,5 +1,5 @@
 # ==========================================================================
-# own_checks.mk: scan shift and reset simulations in poppy
+# own_checks.mk: scan and reset simulations, equivalence self-test
 # ==========================================================================
 
 # --------------------------------------------------------------------------
@@ -115,3 +115,35 @@ check-reset-x: $(CELL_MODEL_LIST)
 	  -f $(CELL_MODEL_LIST) $(MACRO_MODEL) $(CHECK_NETLIST) tests/reset/reset_x_tb.sv,\
 	  reset_x_tb,$(SIM_NETLIST),reset x)
 	@echo "check-reset-x: PASS"
+
+# --------------------------------------------------------------------------
+# Equivalence self-test
+# --------------------------------------------------------------------------
+
+# The final netlist proof runs on a copy in which the gate ahead of one
+# port is swapped for its dual, and must end in eqcheck's exit 1, a
+# difference. Exit 2, no answer within the budget, does not count.
+# ring_out[0] is gated with its reset pin after the flop, so the swapped
+# gate shows in the first cycle after reset. Outside CI and sign-off.
+SELFTEST_DIR      ?= $(BUILD)/selftest
+SELFTEST_PORT     ?= ring_out[0]
+EQUIV_CASE        := $(SELFTEST_DIR)/equivalence
+EQUIV_CASE_RUN    := $(BUILD)/equivalence/selftest
+
+.PHONY: selftest-equivalence
+selftest-equivalence: $(FINAL_NETLIST) $(SYNTH_NETLIST) tests/cases/netlist_gate_swapped.tcl
+	@rm -rf $(EQUIV_CASE) $(EQUIV_CASE_RUN) $(EQUIV_CASE_RUN).sha256
+	@mkdir -p $(EQUIV_CASE)
+	@$(TCLSH) tests/cases/netlist_gate_swapped.tcl $(FINAL_NETLIST) $(EQUIV_CASE)/$(DESIGN)_final.v '$(SELFTEST_PORT)' \
+	  || { echo "$@: FAIL, no bad copy"; exit 1; }
+	@if $(MAKE) --no-print-directory equivalence EQUIV_STAGE=selftest \
+	      EQUIV_NETLIST=$(EQUIV_CASE)/$(DESIGN)_final.v > $(EQUIV_CASE)/check.log 2>&1; then \
+	  echo "$@: FAIL, the check passed the bad copy, log $(EQUIV_CASE)/check.log"; exit 1; \
+	fi; \
+	if ! grep -F 'Found difference for PO: $(SELFTEST_PORT) ' $(EQUIV_CASE_RUN)/eqcheck.out \
+	   || ! grep -F 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_CASE_RUN)/eqcheck.out; then \
+	  tail -n 20 $(EQUIV_CASE)/check.log; \
+	  echo "$@: FAIL, the check did not find the difference at $(SELFTEST_PORT), log $(EQUIV_CASE)/check.log"; \
+	  exit 1; \
+	fi; \
+	echo "$@: PASS, the check failed on the bad copy"
