@@ -210,6 +210,19 @@ check-selftest: $(SYNTH_NETLIST) $(MACRO_LIST)
 	  echo "check-selftest: the check passed a netlist that holds the withdrawn macro"; exit 1; \
 	fi && echo "check-selftest: the check failed on the bad netlist, as it must"
 
+# The withdrawn-macro, floorplan, clock tree, timing model and equivalence
+# checks, each on a bad copy of its input and one after another, also under
+# -j. Outside continuous integration and sign-off.
+SELFTESTS := check-selftest selftest-floorplan selftest-clock-tree selftest-timing-model selftest-equivalence
+
+.PHONY: selftest
+selftest:
+	@failed=0; \
+	for target in $(SELFTESTS); do \
+	  $(MAKE) --no-print-directory $$target || failed=1; \
+	done; \
+	exit $$failed
+
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
@@ -279,5 +292,6 @@ signoff:
 clean:
 	rm -rf $(BUILD)
 
-# Scan shift and reset simulations: check-scan, check-reset-x
+# Scan shift and reset simulations, equivalence self-test: check-scan,
+# check-reset-x, selftest-equivalence
 include tools/own_checks.mk

@@ -270,3 +270,85 @@ layout-clock-check: $(CLOCK_CHECK_DB)
 	  CHECK_DB=$(CLOCK_CHECK_DB) CHECK_CORNER=$$corner $(PNR) flow/checks/clock_tree.tcl || failed=1; \
 	done; \
 	exit $$failed
+
+# --------------------------------------------------------------------------
+# Check self-tests
+# --------------------------------------------------------------------------
+
+# Each layout check runs on a bad copy of its input, made from the good one
+# in the build folder, and must fail on the line that names the fault.
+# None of these runs in continuous integration or sign-off.
+SELFTEST_DIR     ?= $(LAYOUT_DIR)/selftest
+SELFTEST_PIN     ?= warp_data[0]
+SELFTEST_ARC     ?= rast_ready
+SELFTEST_DELAY   ?= 100
+
+# Sixteen buffers add close to 300 ps at SS, which takes any sink past the
+# insertion limit
+SELFTEST_BUFFER  ?= BUFx2_ASAP7_75t_L
+SELFTEST_BUFFERS ?= 16
+
+# A self-test passes only when the check fails and MATCH, a command on its
+# log, finds the expected line: $(call expect_failure,NAME,CHECK,LOG,MATCH)
+define expect_failure
+	@if $(2) > $(3) 2>&1; then \
+	  echo "$(1): FAIL, the check passed the bad copy, log $(strip $(3))"; exit 1; \
+	fi; \
+	if ! $(4); then \
+	  tail -n 20 $(3); \
+	  echo "$(1): FAIL, the check did not fail on the fault, log $(strip $(3))"; exit 1; \
+	fi; \
+	echo "$(1): PASS, the check failed on the bad copy"
+endef
+
+# The bad copy is made afresh in FOLDER: $(call make_case,NAME,FOLDER,COMMAND)
+define make_case
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@$(3) > $(2)/case.log 2>&1 || \
+	  { tail -n 20 $(2)/case.log; echo "$(1): FAIL, no bad copy"; exit 1; }
+	@tail -n 1 $(2)/case.log
+endef
+
+.PHONY: selftest-floorplan selftest-clock-tree selftest-timing-model
+
+# One warp pin moved to the west edge of the placed database
+FLOORPLAN_CASE := $(SELFTEST_DIR)/floorplan
+
+selftest-floorplan: $(CHECK_DB) tests/cases/warp_pin_moved.tcl
+	$(call make_case,$@,$(FLOORPLAN_CASE),\
+	  CASE_INPUT=$(CHECK_DB) CASE_OUTPUT=$(FLOORPLAN_CASE)/moved_pin.odb CASE_PIN='$(SELFTEST_PIN)' \
+	  $(PNR) tests/cases/warp_pin_moved.tcl)
+	$(call expect_failure,$@,\
+	  $(MAKE) --no-print-directory layout-check CHECK_DB=$(FLOORPLAN_CASE)/moved_pin.odb,\
+	  $(FLOORPLAN_CASE)/check.log,\
+	  grep -E '^FAIL +pins warp_' $(FLOORPLAN_CASE)/check.log | grep -F '$(SELFTEST_PIN)')
+
+# One core clock sink behind a chain of buffers in the final database
+CLOCK_CASE := $(SELFTEST_DIR)/clock_tree
+
+selftest-clock-tree: $(CLOCK_CHECK_DB) tests/cases/clock_sink_delayed.tcl
+	$(call make_case,$@,$(CLOCK_CASE),\
+	  CASE_INPUT=$(CLOCK_CHECK_DB) CASE_OUTPUT=$(CLOCK_CASE)/delayed_sink.odb CASE_SINK=$(CLOCK_CASE)/sink.txt \
+	  CASE_BUFFER=$(SELFTEST_BUFFER) CASE_BUFFERS=$(SELFTEST_BUFFERS) $(PNR) tests/cases/clock_sink_delayed.tcl)
+	$(call expect_failure,$@,\
+	  $(MAKE) --no-print-directory layout-clock-check CLOCK_CHECK_DB=$(CLOCK_CASE)/delayed_sink.odb,\
+	  $(CLOCK_CASE)/check.log,\
+	  grep -E '^FAIL +insertion delay ' $(CLOCK_CASE)/check.log | grep -F -f $(CLOCK_CASE)/sink.txt)
+
+# One clock-to-output arc of the slow model made slower. The block side
+# runs first, since the model side compares against its table. The check
+# names an interface by its ports' prefix up to the first underscore.
+TIMING_CASE := $(SELFTEST_DIR)/timing_model
+
+selftest-timing-model: flow/views_check.tcl $(LAYOUT_DIR)/13_eco.odb $(VIEW_DIR)/wfu_slow.lib $(VIEW_DIR)/wfu_slow.spef \
+                       tests/cases/timing_arc_edited.tcl
+	$(call make_case,$@,$(TIMING_CASE),\
+	  $(TCLSH) tests/cases/timing_arc_edited.tcl $(VIEW_DIR)/wfu_slow.lib $(TIMING_CASE)/wfu_slow.lib \
+	  $(SELFTEST_ARC) $(SELFTEST_DELAY))
+	@CHECK_SIDE=block CHECK_DIR=$(TIMING_CASE) $(PNR) flow/views_check.tcl > $(TIMING_CASE)/block.log 2>&1 || \
+	  { tail -n 20 $(TIMING_CASE)/block.log; echo "$@: FAIL, the block side did not run"; exit 1; }
+	$(call expect_failure,$@,\
+	  CHECK_SIDE=model CHECK_DIR=$(TIMING_CASE) VIEW_LIB=$(TIMING_CASE)/wfu_slow.lib $(PNR) flow/views_check.tcl,\
+	  $(TIMING_CASE)/check.log,\
+	  grep -E '^$(firstword $(subst _, ,$(SELFTEST_ARC))) +output .* FAIL$$' $(TIMING_CASE)/check.log)
