@@ -3,16 +3,16 @@ wfu,bench_direct_quads_per_cycle,2
 wfu,bench_replay_latency_cycles,3
 wfu,bench_replay_quads_per_cycle,1
 wfu,bench_replay_queue_cycles,67
-wfu,cell_area_um2,13652.3
+wfu,cell_area_um2,13189.8
 wfu,core_area_um2,34518
 wfu,die_area_um2,36186.4
 wfu,excepted_endpoints,48708
 wfu,exceptions,24
-wfu,hold_slack_ns,0.010352
+wfu,hold_slack_ns,0.012005
 wfu,max_delays_ns,11.25
 wfu,period_ns,1.25
-wfu,power_mw,59.2052
-wfu,setup_slack_ns,0.041362
+wfu,power_mw,59.18
+wfu,setup_slack_ns,0.053243
 wfu,synth_cells,87739
 wfu,timed_endpoints,53748
-wfu,wire_length_um,737880
+wfu,wire_length_um,738290
