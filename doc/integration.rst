@@ -11,18 +11,24 @@ WFU Integration Notes
 
 The warp formation unit (``wfu``) sits beside each shader core of the GPU,
 between the rasterizer and depth unit on its north edge and the shader core
-on its east edge. It is one flat ASAP7 block of 106,638 cells after layout,
+on its east edge. It is one flat ASAP7 block of 101,675 cells after layout,
 with eight ``fakeram_256x64`` macros in a row along its south edge. The core
 clock ``clk`` runs at 1.25 ns and the configuration ring clock ``ring_clk``
 at 10 ns, asynchronous to it. Ports, fields and the rules seen at the ports
 are given in the WFU Interface Specification, and the design behind them in
 the WFU Block Specification.
 
-The figures in this document come from the layout of run 09, the closure
-sign-off from one clean clone, which ended in ``SIGNOFF PASS`` in both modes
-at the slow, typical and fast corners (WFU Layout Runs, run 09). Each figure names its
-source. The slow corner is SS at 0.63 V and 100 C, the typical corner TT at
-0.70 V and 25 C, and the fast corner FF at 0.77 V and 0 C.
+The figures in this document come from the layout of release 1.1, built by
+run 14, the recording sign-off run of that release, which ended in
+``SIGNOFF PASS wfu: 28 passed`` (WFU Layout Runs, run 14). The only change from
+release 1.0 is the order of the scan chains (section 7), with which the
+layout needs 2,611 hold buffers instead of 7,225
+(``make layout-hold-report``, and WFU Layout Runs, runs 10 and 13). Each
+figure names its source. ``make doc-layout-figures`` prints the figures of the layout and its
+views, ``make doc-timing-figures`` those of the timing models, and
+``make doc-pins`` writes the east-edge pin table. The slow corner is SS at
+0.63 V and 100 C, the typical corner TT at 0.70 V and 25 C, and the fast
+corner FF at 0.77 V and 0 C.
 
 2. Hand-off Views
 =================
@@ -97,16 +103,19 @@ below.
 The timing models are written one corner a session from the functional
 constraints without their driving cell, so that no input arc includes a
 driver. They hold no shift-mode timing. The kit gives one set of extraction
-rules for every corner, and sign-off reads 116.85 pF of wire capacitance at
-each corner (run 09). Each SDC view gives every port delay against a named
-reference register, which stands for the mean clock arrival at the port
-registers, so the file needs no other script. In run 09 the references are
-``packer.output_buffer.out_data_q[127]`` for ``clk`` and
-``crossing.config_flush_interval[7]`` for
-``ring_clk``.
+rules for every corner, and sign-off reads 117.96 pF
+of wire capacitance at each corner (run 14). Each SDC view gives every port
+delay against a named reference register, which stands for the mean clock
+arrival at the port registers, so the file needs no other script. In run 14
+the references are ``counts.bound[576]`` for ``clk`` and
+``node.ring_word[11]`` for ``ring_clk``, against which the ``func`` view
+gives 2,246 and 64 port delays and the ``shift`` view 2,310 and 68. The
+SDC views belong to their layout, and those of release 1.0 name other
+registers.
 
 The chain list ``build/wfu/scan_chains.txt`` is written by the global
-placement stage and is needed for test patterns (section 7). It is not
+placement stage and written again by the clock-tree stage, which stitches
+the chains anew (section 7). It is needed for test patterns and is not
 copied into the views folder.
 
 2.2 Estimates and Gaps
@@ -140,7 +149,7 @@ must be merged at chip level.
 -----------
 
 The outline was fixed at RTL freeze (WFU Block Specification, section 9.1)
-and is given below.
+and is given below, from the final layout of run 14.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +164,7 @@ and is given below.
    * - macro row
      - eight macros of 16.72 x 42.00 um along the south edge of the core
    * - utilization
-     - 56.1% of the core after layout (run 09)
+     - 54.8% of the core after layout (run 14)
 
 3.2 Supply Pins
 ---------------
@@ -163,7 +172,7 @@ and is given below.
 The supply pins are the block's M9 straps, which run north and south over
 the core from y = 2.151 um to y = 149.049 um. VDD and VSS alternate every
 10.8 um, so each net repeats on a pitch of 21.6 um. The straps are listed
-below, from the abstract of run 09.
+below, from the abstract of run 14.
 
 .. list-table::
    :header-rows: 1
@@ -186,15 +195,19 @@ below, from the abstract of run 09.
      - x = 16.16 um, then every 21.6 um up to 232.16 um
 
 Below the M9 straps, an M8 mesh of the same width and pitch, M7 straps of
-0.544 um on a 10.8 um pitch, and M5 and M6 straps on a 5.4 um pitch feed the
-M1 and M2 rails (WFU Block Specification, section 10.2).
+0.544 um on a 10.8 um pitch, M6 straps of 0.288 um and M5 straps of 0.12 um,
+both on a 5.4 um pitch, feed the M1 and M2 rails. Over each macro the M5
+straps of each net lie on a 2.16 um pitch (WFU Block Specification, section
+10.2, and the final layout of run 14).
 
 3.3 Layers and Obstructions
 ---------------------------
 
-Signals route on M1 to M7, and M8 and M9 carry only the supply. Sign-off
-found no signal wire on M8 or M9 (run 09). The signal pins sit on the die
-edge, in the layers listed below (abstract of run 09).
+Signals route on M1 to M7, and M8 and M9 carry only the supply. The
+project's floorplan check found no signal wire or signal pin above M7 in the
+final layout of run 14. The signal pins sit on the die edge, in the layers
+listed below (abstract of run 14). Spans give the lower left corners of the
+first and last pin.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +259,11 @@ project's clock check (``make layout-clock-check``) measures the latest
 arrival and the skew over every sink, macro clock pins included, with
 extracted wires and the functional constraints, which drive the pin from a
 ``BUFx2_ASAP7_75t_L`` and derate late delays by 5%. Its results on the
-run 09 layout over 12,758 sinks are listed below, with the mean arrival at
-the 1,240 port registers that sign-off uses for the port budgets and the
-clock tree paths that the timing models hold for the pin at 20 ps of clock
-slew.
+run 14 layout over 12,750 sinks, of which 8 are macro clock pins, are listed
+below, with the mean arrival at the 1,240 port registers that
+sign-off uses for the port budgets and the clock tree paths that the timing
+models hold for the pin at 20 ps of clock slew. The check of release 1.0
+counted the macro clock pins twice and gave 12,758 sinks.
 
 .. list-table::
    :header-rows: 1
@@ -261,24 +275,24 @@ slew.
      - Mean arrival at port registers
      - Clock tree path in the model, fastest to slowest sink
    * - slow
-     - 269.0 ps
-     - 23.6 ps
-     - 239.6 ps
-     - 216.4 to 248.4 ps
+     - 271.3 ps
+     - 26.9 ps
+     - 241.1 ps
+     - 215.4 to 250.7 ps
    * - typical
-     - 211.2 ps
-     - 20.0 ps
-     - 188.6 ps
-     - 170.8 to 196.8 ps
+     - 213.1 ps
+     - 22.3 ps
+     - 189.8 ps
+     - 170.4 to 198.5 ps
    * - fast
-     - 181.2 ps
-     - 18.5 ps
-     - 161.8 ps
-     - 146.6 to 169.8 ps
+     - 182.8 ps
+     - 20.3 ps
+     - 162.9 ps
+     - 146.3 to 171.3 ps
 
 The limits are 350 ps of insertion delay and 80 ps of skew at the slow
 corner, and 60 ps of clock pin slew at the typical corner, where the check
-measured 45.9 ps. Because the port budgets count from the port registers'
+measured 46.1 ps. Because the port budgets count from the port registers'
 clock, the chip's clock should reach the ``clk`` pin earlier than the
 neighbours' registers by about the mean arrival above.
 
@@ -286,10 +300,36 @@ neighbours' registers by about the mean arrival above.
 ------------------------------
 
 ``ring_clk`` runs at 10 ns in both modes and enters on M5 at x = 4.320 um on
-the south edge, next to ``clk``. It has its own small tree. Its mean arrival
-at the 42 ring port registers is 118.0 ps at the slow corner, 88.4 ps at the
-typical and 72.5 ps at the fast (sign-off, run 09). The timing models give
-its clock tree path as 94.8 to 103.2 ps at the slow corner (run 09).
+the south edge, next to ``clk``. It has its own small tree, which reaches 79
+register clock pins, 33 of them behind its clock gates. The clock check holds
+them to the limits of the core clock, and its results on the run 14 layout
+are listed below, with the mean arrival at the 42 ring port
+registers from sign-off and the clock tree paths of the timing models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 20 34
+
+   * - Corner
+     - Insertion delay
+     - Skew
+     - Mean arrival at port registers
+     - Clock tree path in the model, fastest to slowest sink
+   * - slow
+     - 130.8 ps
+     - 5.6 ps
+     - 118.0 ps
+     - 94.9 to 103.2 ps
+   * - typical
+     - 98.1 ps
+     - 4.4 ps
+     - 88.5 ps
+     - 74.1 to 80.8 ps
+   * - fast
+     - 80.7 ps
+     - 4.2 ps
+     - 72.5 ps
+     - 62.6 to 68.5 ps
 
 In the ``shift`` mode, ``clk`` also runs at 10 ns. Each clock shifts the
 chains of its own domain, and the trees are the same in both modes.
@@ -300,9 +340,9 @@ chains of its own domain, and the trees are the same in both modes.
 5.1 Budgets
 -----------
 
-The port budgets below are those signed off in run 09, by interface and
-mode. A budget is the part of the cycle that the neighbour takes, counted
-from the mean clock arrival at the block's port registers. An input budget
+The port budgets below are those of the constraints and the SDC views, by
+interface and mode. A budget is the part of the cycle that the neighbour
+takes, counted from the mean clock arrival at the block's port registers. An input budget
 of 0 to 450 ps means that the input changes no earlier than that arrival
 and is stable no later than 450 ps after it. An output budget of 0 to 450 ps
 means that the block holds the output until that arrival and leaves the
@@ -351,7 +391,8 @@ loads its scan input. In the ``func`` mode the scan ports are bounded to
 1,250 ps from the pin, and each reset pin to one cycle of its own clock.
 ``scan_en`` and ``test_mode`` are static and have no budget.
 
-The port checks of run 09 at the slow and fast corners are listed below.
+The port checks of sign-off in run 14 at the slow and fast corners are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -363,20 +404,20 @@ The port checks of run 09 at the slow and fast corners are listed below.
      - Worst point
    * - spread of port register arrivals, ``clk``
      - slow
-     - 9.4 ps, limit 62.5 ps
+     - 10.5 ps, limit 62.5 ps
      - ``packer.output_buffer.out_data_q[224]``
    * - output setup slack
      - slow
-     - +155.4 ps
-     - ``core_reset.stage_one`` to ``warp_valid``
+     - +157.3 ps
+     - ``core_reset.stage_one`` to ``rast_ready``
    * - output hold slack
      - slow
-     - +105.4 ps
-     - ``warp_data[447]``
+     - +103.2 ps
+     - ``warp_data[448]``
    * - output hold slack
      - fast
-     - +45.4 ps
-     - ``warp_data[464]``
+     - +44.6 ps
+     - ``warp_data[448]``
 
 5.2 Timing Models
 -----------------
@@ -384,8 +425,8 @@ The port checks of run 09 at the slow and fast corners are listed below.
 The timing models measure every arc from the edge at the ``clk`` or
 ``ring_clk`` pin, so the block's clock tree is part of each arc. Input
 setup can therefore be negative, and input hold is large. The values below
-are read from the run 09 models at 20 ps of clock and data slew and a 4 fF
-load, and give the worst port of each group.
+are read from the run 14 models at 20 ps of clock and data slew and a 4 fF
+load by ``make doc-timing-figures``, and give the worst port of each group.
 
 .. list-table::
    :header-rows: 1
@@ -396,21 +437,21 @@ load, and give the worst port of each group.
      - Hold, slow
      - Hold, fast
    * - ``rast_valid``, ``rast_data`` (305 of 321 bits)
-     - 316.4 ps
-     - 138.8 ps
-     - 111.3 ps
+     - 299.5 ps
+     - 134.5 ps
+     - 109.0 ps
    * - depth-unit inputs (78 bits)
-     - 248.3 ps
-     - 132.5 ps
-     - 111.3 ps
+     - 243.3 ps
+     - 127.5 ps
+     - 108.5 ps
    * - ``warp_ready``
-     - 375.6 ps
-     - 118.3 ps
-     - 104.9 ps
+     - 273.6 ps
+     - 136.7 ps
+     - 109.6 ps
    * - ``ring_in``, to ``ring_clk``
-     - 370.8 ps
-     - 25.0 ps
-     - 30.7 ps
+     - 369.6 ps
+     - 24.2 ps
+     - 30.2 ps
 
 The clock-to-output arcs are listed below in the same way.
 
@@ -422,32 +463,33 @@ The clock-to-output arcs are listed below in the same way.
      - Latest, slow
      - Earliest, fast
    * - ``rast_ready``
-     - 764.4 ps
-     - 263.5 ps
+     - 826.4 ps
+     - 287.1 ps
    * - ``dep_retest_valid``, ``dep_retest_data``
-     - 748.9 ps
-     - 213.8 ps
+     - 740.6 ps
+     - 213.3 ps
    * - ``warp_valid``, ``warp_data`` (417 of 577 bits)
-     - 825.7 ps
-     - 212.3 ps
+     - 809.6 ps
+     - 211.6 ps
    * - ``ring_out``, from ``ring_clk``
-     - 607.2 ps
-     - 125.5 ps
+     - 607.8 ps
+     - 124.9 ps
 
 Some port bits have no arc. Bits 155 to 148 and 315 to 308 of ``rast_data``,
 the low eight bits of each quad's sequence number, are not read. Bits 71 to
 52 of each warp lane are reserved and tied low. ``scan_en`` and ``test_mode``
 are held at 0 by the functional constraints. The reset pins have a setup arc
-from their one-cycle bound (809.8 ps for ``rst_n`` and 508.7 ps for
+from their one-cycle bound (772.3 ps for ``rst_n`` and 552.2 ps for
 ``ring_rst_n`` at the slow corner) and no hold arc, and each has the
 combinational arcs of section 6. The scan ports keep only their functional
 bound, so scan timing must be taken from the ``shift`` SDC view. The slow
-model gives a minimum period of 1,218.2 ps on ``clk``, which is an estimate
+model gives a minimum period of 1,209.5 ps on ``clk``, which is an estimate
 (section 2.2).
 
 Read as a cell of a small top under the same port budgets, the slow model
 gives the routed block's worst setup and hold slack of every interface and
-direction within 1.2 ps (WFU Layout Runs, run 11).
+direction within 1.2 ps (``make check-timing-model`` on the layout of run
+14, with the method of WFU Layout Runs, run 11).
 
 6. Resets
 =========
@@ -488,18 +530,33 @@ Specification, section 10, and WFU Block Specification, section 6).
 depth unit and the shader core share, so a core reset discards work on both
 sides of every core port. The timing models give the combinational arcs from
 ``rst_n`` to ``rast_ready``, ``warp_valid`` and ``dep_retest_valid`` as
-336.6 ps, 397.9 ps and 321.0 ps, and from ``ring_rst_n`` to ``ring_out`` as
-389.3 ps, at the slow corner (run 09).
+387.5 ps, 370.5 ps and 301.7 ps, and from ``ring_rst_n`` to ``ring_out`` as
+391.9 ps, at the slow corner (run 14).
 
 7. Scan
 =======
 
-Every flop outside the synchronizers is an ``SDFHx1`` scan flop, stitched by
-location into 16 core chains and one ring chain. The 12 flops of the
-synchronizers stay plain and lie outside every chain. ``SDFHx1`` has only an
-inverted output, so every flop of a chain inverts, and a chain with an odd
-number of flops inverts the pattern from ``scan_in`` to ``scan_out``. The
-chains of run 09 are listed below (``build/wfu/scan_chains.txt``).
+Every flop outside the synchronizers is an ``SDFHx1`` scan flop, in 16 core
+chains and one ring chain. The 12 flops of the synchronizers stay plain and
+lie outside every chain. The chains are stitched by location after the first
+global placement, and stitched again by clock leaf once the clock trees are
+built, so that nearly every link joins two flops on one leaf net of the tree
+(WFU Block Specification, section 8). The core leaves are taken from south
+to north and cut into 16 chains of equal length. Each chain visits its
+leaves east along the lower half of its band and west along the upper half,
+with the leaves under one parent net kept together, and takes each leaf's
+flops nearest first. The ring chain is ordered in the same way. In the layout of run 14, 12,342
+of the 12,792 links join two flops on one leaf.
+
+This order is new in release 1.1. Every chain runs through its flops in
+another order than in release 1.0, and flops have moved between the core
+chains, so test patterns must be generated from the chain list of the 1.1
+layout. The ports, the lengths and the clock of each chain are unchanged.
+
+``SDFHx1`` has only an inverted output, so every flop of a chain inverts,
+and a chain with an odd number of flops inverts the pattern from ``scan_in``
+to ``scan_out``. The chains of run 14 are listed below
+(``build/wfu/scan_chains.txt``, as the clock-tree stage writes it).
 
 .. list-table::
    :header-rows: 1
@@ -528,14 +585,14 @@ reach the flops directly. A full load of the core chains takes 796 cycles,
 7.96 us. The scan ports sit on the west edge, with the ring chain and
 ``rst_n`` at its south end, each core chain in its own band from south to
 north, and ``scan_en`` and ``test_mode`` between chains 7 and 8. The
-project's scan shift simulation passed through all 17 chains on the final
-netlist of run 09.
+project's scan shift simulation passed through all 17 chains in the new
+order on the final netlist of run 14.
 
 In the ``func`` mode ``scan_en`` and ``test_mode`` must be held at 0. Each
 ``scan_out`` bit then follows the last flop of its chain. Every chain ends on
 a flop that loads a value in reset, so each ``scan_out`` bit is known once
 both resets have been applied, as the four-state reset check showed on the
-final netlist of run 09. No chip logic should use ``scan_out`` outside test.
+final netlist of run 14. No chip logic should use ``scan_out`` outside test.
 
 8. Power and IR Drop
 ====================
@@ -544,8 +601,9 @@ final netlist of run 09. No chip logic should use ``scan_out`` outside test.
 ---------
 
 Power was measured at the typical corner in the ``func`` mode on the
-testbench's workload run, 10,684 ns at the 1.25 ns clock, with 3 mW added for
-each macro at full access rate. The figures of run 09 are listed below.
+testbench's workload run, 10,684 ns at the 1.25 ns
+clock, with 3 mW added for each macro at full access rate. The figures of
+sign-off in run 14 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -554,19 +612,19 @@ each macro at full access rate. The figures of run 09 are listed below.
    * - Part
      - Power at TT
    * - sequential cells
-     - 9.93 mW
+     - 9.95 mW
    * - clock network
-     - 4.13 mW
+     - 4.14 mW
    * - combinational cells
-     - 2.85 mW
+     - 2.80 mW
    * - macros, typical Liberty power
      - 18.29 mW
    * - macros, 3 mW each
      - 24.00 mW
    * - total
-     - 59.21 mW
+     - 59.18 mW
 
-Leakage accounts for 1.13 mW of the total. The activity comes from a
+Leakage accounts for 1.17 mW of the total. The activity comes from a
 simulation without cell delays, so glitch power is not included. The macro
 power, and with it the total, is an estimate (section 2.2).
 
@@ -575,7 +633,8 @@ power, and with it the total, is an estimate (section 2.2).
 
 Static IR drop was analysed at that power with ideal supplies at the 11 M9
 straps of each net. The limit is 2% of the supply on each rail (WFU Block
-Specification, section 10.2). The results of run 09 are listed below.
+Specification, section 10.2). The results of sign-off in run 14 are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -602,7 +661,7 @@ figures, so the chip must keep its part within what is left of the limit.
 
 The memory release withdraws ``fakeram_256x128``. At build time
 ``make macros`` lists the kit's SRAM and register-file macros, removes that
-shape and nothing else, and writes the derived macro list. The list of run 09
+shape and nothing else, and writes the derived macro list. The list of run 14
 holds 17 shapes, each with its LEF and its typical Liberty view, and the
 flow reads macro views only from it. The list is a hand-off view
 (section 2.1).
@@ -615,8 +674,8 @@ Specification, section 3.2). The capacity is unchanged, since
 ``make check-macro`` searches the derived macro list and every netlist, DEF
 and GDS under the build folder, and fails if any of them holds the
 withdrawn macro. ``make check-selftest`` shows that the check fails on a
-netlist with the macro added. In run 09 the check searched 63 views and the
-list, and none held ``fakeram_256x128``.
+netlist with the macro added. In run 14 the check searched 63 views and the list, and none held
+``fakeram_256x128``.
 
 10. East-Edge Pin Order
 =======================
@@ -703,7 +762,9 @@ are repeated below, with the bits of the last lane.
      - 575 to 556
 
 The table of every east-edge pin, with its layer and position, is generated
-from the final layout by a committed script and included below.
+from the final layout of run 14 by ``make doc-pins`` and included below.
+Release 1.1 changes only the scan chains, and the table is the same as that
+of release 1.0, pin for pin.
 
 .. include:: east_edge_pins.rst
 
