@@ -152,3 +152,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,284
+   * - 15 release run of 1.1
+     - 87,747 cells, ``OPEN_WARPS`` 2
+     - GDS, ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +40.5 (flow); +53.2 sign-off
+     - 0
+     - +12.5 (flow); +12.0 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,284
