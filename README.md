@@ -15,14 +15,15 @@ memory release withdrew `fakeram_256x128`; its capacity stays 131,072 bits.
 
 ## Status
 
-The block is **signed off** as version 1.1 (section below, runs/14). One `make signoff` from a fresh clone of commit
+The block is **signed off** and released as version 1.1 (section below,
+runs/14 and runs/15). One `make signoff` from a fresh clone of commit
 `90e75d6`, beside the lock and with an empty build folder, ended in
 `SIGNOFF PASS wfu: 28 passed` in both modes at the slow, typical and fast
 corners, with the lock compared, and every own check of the project passed
 in the same run (runs/14). Its figures are recorded in `runs/signoff.csv`
 by that run, and the figures below come from it unless a row names another
-run. The release run of `878a980` with `--release` (runs/15) has not ended at
-the commit of this README, and 1.1 is released only once it passes.
+run. The release run of the release commit `878a980` with `--release`
+passed with the same layout and every recorded figure matched (runs/15).
 
 Closed: the full RTL with `OPEN_WARPS` = 2, frozen, with one later change
 (below); the testbench with all twelve runs passing, coverage and mutants;
@@ -97,8 +98,11 @@ lock, with empty build folders:
 - runs/14, the recording run of commit `90e75d6` with `--record`:
   `SIGNOFF PASS wfu: 28 passed`, the lock compared, every own check
   passing, 101 minutes. It wrote `runs/signoff.csv`, which `878a980` adds.
-- runs/15, the release run of `878a980` with `--release`, which has not
-  ended at the commit of this README.
+- runs/15, the release run of `878a980` with `--release`:
+  `SIGNOFF PASS wfu: 29 passed`, the lock compared and every recorded
+  figure matched, every own check passing, 103 minutes. Its final DEF, netlist
+  and views equal those of run 14 byte for byte, the GDS's date stamps
+  aside.
 
 `878a980` differs from `90e75d6` by the self-test targets, their scripts and
 notes, and `runs/signoff.csv`, none of which changes what `make` builds: a
