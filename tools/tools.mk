@@ -20,11 +20,12 @@ EQUIV_VERSION   = $(shell $(EQUIV) --version)
 # Synthesis
 # --------------------------------------------------------------------------
 
-# $(call synthesize,FOLDER): netlist, stages and reports in FOLDER
+# $(call synthesize,FOLDER[,RTL,TOP,SDC]): netlist, stages and reports in
+# FOLDER, of the design or of other RTL
 define synthesize
 	rm -f $(1)/run.json
-	SYNTH_TOP='$(DESIGN)' \
-	SYNTH_RTL='$(RTL)' \
+	SYNTH_TOP='$(or $(3),$(DESIGN))' \
+	SYNTH_RTL='$(or $(2),$(RTL))' \
 	SYNTH_PARAMETERS='$(PARAMETERS)' \
 	SYNTH_RESETS='$(RESETS)' \
 	SYNTH_LIBRARIES='$(SLOW_LIBS)' \
@@ -32,7 +33,7 @@ define synthesize
 	SYNTH_MACRO_LIST='$(MACRO_LIST)' \
 	SYNTH_MACROS='$(MACROS)' \
 	SYNTH_DONT_USE='$(PLATFORM_DONT_USE)' \
-	SYNTH_SDC='$(SDC_FUNC)' \
+	SYNTH_SDC='$(or $(4),$(SDC_FUNC))' \
 	SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' \
 	SYNTH_THREADS='$(THREADS)' \
 	SYNTH_OUT='$(1)' \
