@@ -161,3 +161,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,284
+   * - 16 setup cost of the clock-leaf chain order
+     - 87,747 cells, ``OPEN_WARPS`` 2
+     - clock-tree stage of 1.0 and 1.1 run again, no new layout
+     - -28.7 (1.0 order); -49.4 (1.1 order)
+     - -229.0; -1,532.6
+     - 
+     - 
+     - 
+     - 
