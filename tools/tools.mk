@@ -50,14 +50,15 @@ EQUIV_JOB      := tools/eqcheck.yaml
 
 # The checker refuses links and inputs in its own folder, so it runs in
 # the real folder with every input one level below
-# $(call prove_equivalence,FOLDER,NETLIST,STAGES)
+# $(call prove_equivalence,FOLDER,NETLIST,STAGES[,RTL]), the design's RTL by
+# default
 define prove_equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(SYNTH) ref --top $(DESIGN) $(PARAMETERS:%=-G %) \
 	  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1 \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(or $(4),$(RTL)) > $(1)/ref.log 2>&1 \
 	  || { tail -n 30 $(1)/ref.log; exit 1; }
 	$(TCLSH) tools/strip_ports.tcl $(2) $(DESIGN) $(1)/in/net.v $(SCAN_OUTPUTS)
 	cp -R $(3) $(1)/in/stages
