@@ -286,10 +286,11 @@ check-selftest: $(SYNTH_NETLIST) $(MACRO_LIST)
 	  echo "check-selftest: the check passed a netlist that holds the withdrawn macro"; exit 1; \
 	fi && echo "check-selftest: the check failed on the bad netlist, as it must"
 
-# The withdrawn-macro, floorplan, clock tree, timing model and equivalence
-# checks, each on a bad copy of its input and one after another, also under
-# -j. Outside continuous integration and sign-off.
-SELFTESTS := check-selftest selftest-floorplan selftest-clock-tree selftest-timing-model selftest-equivalence
+# The withdrawn-macro, floorplan, clock tree, timing model, equivalence and
+# ECO base checks, each on a bad copy of its input and one after another,
+# also under -j. Outside continuous integration and sign-off.
+SELFTESTS := check-selftest selftest-floorplan selftest-clock-tree selftest-timing-model selftest-equivalence \
+             selftest-eco-base
 
 .PHONY: selftest
 selftest:

@@ -226,3 +226,75 @@ depth and holding the rasterizer before its early test were proposed, and are
 not needed once no intake stall waits for a retire. For R9, a timeout that
 reissues a lost re-test was proposed, and is not adopted for the reason given
 there.
+
+3. Release 1.2
+==============
+
+The plan of release 1.2, which adds two stall counters as an ECO on the 1.1
+layout, was reviewed in the same way against the requirements and the
+released design. Rows E1 to E4 are the faults shown, and their fixes are part
+of WFU Block Specification, section 13. Saturation, ``CLEAR`` against an
+increment in one cycle, the core reset and the ring reset, a snapshot racing
+an increment, the index decode, the shift-mode constraints, the cell budget
+and the hold-buffer headroom were also worked through and showed no fault.
+The table below gives each failing case in the format of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - A new clock gate on an existing leaf net driving 16 scan flops adds
+       59 to 62 ps at SS, so its flops arrive at about 305 to 335 ps against
+       the 241 ps mean of the port registers. Without event registers the
+       counter flops read ``rast_valid`` and ``warp_ready`` directly and
+       become port registers 64 to 94 ps off the mean (limit 62.5 ps), and
+       skew reaches about 87 ps.
+     - high
+     - The stall events are registered in plain flops on an existing leaf.
+       Each new gate hangs on the ungated clock net whose arrival plus the
+       gate delay brings its flops nearest the mean. Insertion, skew and port
+       register spread are measured with the new sinks before routing.
+     - clock tree check on the ECO layout with the new sinks listed
+       (``make eco-clock-check``), clock figures of the ECO configuration's
+       recorded sign-off run
+   * - E2
+     - Stitching the new flops by the 1.1 leaf rule put whole new leaves of
+       16 flops on one chain (chain lengths 16 to 32 apart against 1), and
+       running the rule again moved every cut point and deleted idle
+       repeaters, which are 1.1 cells.
+     - high
+     - The new flops are spliced into the nearest links of the core chains,
+       with lengths within one of each other and no 1.1 cell removed. The
+       buffers on the new scan links count against the hold-buffer bound.
+     - floorplan and scan check (``make eco-layout-check``) and scan shift
+       check (``make eco-check-scan``) on the ECO layout, placement item of
+       the ECO sign-off's ``[frozen]`` table
+   * - E3
+     - The plan edited the frozen design and added ``[frozen]`` to the 1.1
+       sign-off configuration. Its RTL check then compared the ECO netlist
+       with the 1.1 RTL and failed at counters 9 and 10, and an edited
+       testbench failed the bench run of continuous integration on the 1.1
+       RTL.
+     - medium
+     - RTL and testbench changes are patches in ``eco/``, applied to a copy.
+       The ECO has its own configuration, which includes the locked limits,
+       names the patched copy as its design and the patched RTL's netlist as
+       its synthesized reference. The 1.1 testbench is not edited.
+     - function checks of both configurations in continuous integration
+       (``make ci-function``), the ECO configuration's own sign-off run
+   * - E4
+     - No 1.1 layout may be committed, so a comparison of the start layout
+       with the release run's layout had nothing to read from a clean
+       checkout and failed.
+     - medium
+     - Digests of the final DEF, netlist and chain list of the 1.1 release
+       run are kept in ``eco/`` and compared before the ECO edits anything.
+     - the ECO's base check, which stops on a digest mismatch and is run
+       once on a changed input, where it must fail
+       (``make selftest-eco-base``)

@@ -647,7 +647,7 @@ The registers are listed below.
      - ``SNAP_SELECT``
      - RW
      - 0x0000
-     - bits 3:0, counter index; a write starts a snapshot
+     - bits 3:0, counter index of section 9.3; a write starts a snapshot
    * - 0x04
      - ``SNAP_DATA``
      - R
@@ -669,7 +669,8 @@ core is out of reset.
 9.3 Event Counters
 ------------------
 
-The counters sit in the core domain. Each is 16 bits and stops at 0xFFFF.
+The counters sit in the core domain and are listed below by their index in
+``SNAP_SELECT``. Each is 16 bits and stops at 0xFFFF.
 
 .. list-table::
    :header-rows: 1
@@ -694,8 +695,24 @@ The counters sit in the core domain. Each is 16 bits and stops at 0xFFFF.
      - results dropped (no valid entry with that sequence number)
    * - 8
      - error flags: bit 0 a retire was dropped, bit 1 a result was dropped
-   * - 9 to 15
+   * - 9
+     - intake stall cycles, in which ``rast_valid`` is high and ``rast_ready``
+       is low
+   * - 10
+     - warp-bus stall cycles, in which ``warp_valid`` is high and
+       ``warp_ready`` is low
+   * - 11 to 15
      - read as zero
+
+Counters 9 and 10 exist from release 1.2 on. Release 1.1 reads zero at
+indices 9 and 10, as at 11 to 15.
+
+Every event, a stall cycle included, is registered once before it counts, so
+a counter may change one core cycle after the cycle that it counts. No cycle
+of the core reset is counted as a stall. Every counter and both error flags
+are cleared by ``CLEAR`` and by the core reset, and a clear wins over an event
+that counts in the same core cycle. A snapshot reads counters 9 and 10 in the
+same way as counters 0 to 8 (section 9.2).
 
 10. Resets
 ==========

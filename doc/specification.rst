@@ -108,8 +108,9 @@ below.
        section 9.2
      - ring-domain registers
    * - ``event_counters``
-     - eight saturating counters and two sticky error flags
-     - 8 x 16 + 2 bits, core domain
+     - eight saturating counters and two sticky error flags, and from
+       release 1.2 two stall counters (section 13.1)
+     - 8 x 16 + 2 bits, 10 x 16 + 2 bits from release 1.2, core domain
    * - ``ring_sync``
      - configuration and snapshot handshakes between the clock domains
      - handshake flops and held data on both sides
@@ -1156,3 +1157,138 @@ and a script that cannot run fails. They are listed below.
        macro and must fail there
 
 The timing budgets of section 11 are checked by sign-off.
+
+13. Release 1.2
+===============
+
+13.1 Stall Counters
+-------------------
+
+The event counters of release 1.1 count quads, re-tests and warps, but not the
+cycles in which a port waits. Performance analysis therefore cannot tell a
+block that is starved or blocked at its ports from one that is bound by
+replay. Release 1.2 adds two event counters and changes nothing else. Counter
+9 counts intake stall cycles and counter 10 warp-bus stall cycles, as defined
+in WFU Interface Specification, section 9.3.
+
+Two plain flops in ``wfu`` on the ungated core clock register the two stall
+events, as the other events are registered, and the core reset clears them.
+``event_counters`` gets two 16-bit saturating counters, each behind its own
+clock gate that opens on its event or on the clear, and its read select
+returns them at indices 9 and 10. The change adds 34 flops (2 event registers
+and 2 x 16 counter bits). No port, pin, clock, mode, memory or limit changes,
+and the figures of section 7 must not move.
+
+13.2 ECO Method
+---------------
+
+A new layout would reopen every closure item of release 1.1, among them the
+clock tree, the hold repair and the east-edge pin order handed off for
+review (section 9.4), for 34 flops. The change is therefore made as an ECO on
+the 1.1 layout. The 1.1 RTL, testbench, constraints and scripts stay frozen,
+so that ``make`` still rebuilds the 1.1 database and the 1.1 sign-off
+configuration and runs stay valid. The RTL and testbench changes are patches
+in ``eco/``, which ``make`` applies to a copy of the sources in
+``build/wfu_eco/src``.
+
+The ECO is a scripted stage on the final database of the 1.1 flow, rebuilt
+from the unchanged sources. No 1.1 layout is committed, so digests of the
+final DEF, netlist and chain list of the 1.1 release run (WFU Layout Runs,
+run 15) are kept in ``eco/``. Before the ECO edits anything, it compares the
+rebuilt files with these digests and stops on a mismatch.
+
+The reference of the ECO is the patched RTL synthesized whole with the
+synthesis settings of 1.1. The final netlist of the ECO is proved equivalent
+to that netlist, by a full proof with scan held off, and to the patched RTL.
+Each new register takes the name that this synthesis gives it.
+
+The 1.1 layout has no spare cells, so the ECO changes base layers and is not
+metal-only. Every 1.1 cell stays in its place with its own master or a resize
+of it, and none is removed. The pins, pin order, outline, power grid, macro
+places and clock tree are kept. New cells go into free sites near their logic
+(the event counters and their read select), with every 1.1 cell locked during
+legalization, and only new and touched nets are routed again.
+
+The added logic is written once more as a small module of its own
+(``eco/patch_logic.sv``), whose inputs are nets that the 1.1 netlist already
+has: ports, register outputs, the test enable of the counter clock gates and
+the next value of each snapshot register bit. It is synthesized with the 1.1
+settings and placed by the ECO. Because indices 9 and 10 read zero in 1.1,
+the ECO leaves the 1.1 read select as it is and joins the two counters to the
+snapshot register's next value through one OR gate a bit, the last gate
+before the register. The ready and valid outputs, which the stall events
+read, are tapped through a small buffer beside their drivers so that their
+port paths gain no load. The equivalence proof covers this second form of
+the change against the patched RTL.
+
+13.3 Clock, Scan and Timing Model
+---------------------------------
+
+A new clock gate on an existing leaf net adds the gate's own delay to its
+flops, which would then arrive well after the mean of the port registers.
+Each event register is therefore placed on an existing leaf of the ``clk``
+tree near its source. Each new clock gate hangs on the ungated clock net whose
+arrival, plus the gate's delay, brings its flops nearest the tree's mean
+arrival, as the macro clock join of section 10.1 picks its net. The gate is
+sized from x1 to x3 with its net, since one of x1 drives its 16 flops about
+40 ps later than the mean (placement estimate). No port
+register sits behind a new gate, since the counter flops read only the event
+registers. Insertion delay, skew and the spread of port register arrivals are
+measured with the new sinks before routing, against the limits of
+section 10.1 and of sign-off.
+
+The new registers are scan flops. Running the leaf stitching of section 8
+again would move every cut point and remove idle repeaters, which are 1.1
+cells, so each new flop is spliced into the nearest link of a core chain
+instead. The 16 core chain lengths stay within one of each other, and no 1.1
+cell is removed. The chain list is written again, and test patterns are made
+from the 1.2 chain list.
+
+``rast_valid`` and ``warp_ready`` are inputs with 450 ps budgets, and the
+event registers add loads and may add arcs at those pins. The timing model
+and WFU Integration Notes state every port whose pin capacitance or arcs
+change, with figures before and after the ECO.
+
+13.4 Sign-off and Budgets
+-------------------------
+
+The ECO has its own sign-off configuration (``signoff/wfu_eco.toml``). It
+includes the limits of release 1.1 unchanged, its design is the patched
+copy, and its synthesized reference is the netlist of the patched RTL. Its
+``[frozen]`` table starts from the 1.1 database and keeps placement, pins, pin
+order, outline and clock tree, and every exception names its cells and the
+reason. Continuous integration runs the function checks of both
+configurations.
+
+The budget of the ECO and its goals are given below. The budget holds the 34
+scan flops, 2 clock gates, two 16-bit saturating increments, the change to the
+read select and the hold buffers of the new scan links and inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Budget
+     - Goal
+   * - cells added
+     - about 300 to 400
+     - at most 1,000
+   * - 1.1 cells moved
+     - none
+     - none
+   * - 1.1 cells removed
+     - none
+     - none
+   * - hold buffers, new ones included
+     - 2,611 of 1.1 and at most 389 new
+     - at most 3,000
+
+The 1.1 layout holds 2,611 hold buffers (section 10.1). Every other limit of
+release 1.1 holds for the ECO layout.
+
+The patched testbench checks the new counters in every run that stalls the
+rasterizer or the shader core, with saturation, ``CLEAR`` during a stall and a
+snapshot while a counter counts, and its mutants cover the new logic. The
+patch adds the counters to the reference model and removes or loosens no
+existing check. The 1.1 testbench is not edited.

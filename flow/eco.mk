@@ -30,13 +30,35 @@ ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_BUILD)))
 # --------------------------------------------------------------------------
 
 # The rebuilt 1.1 layout must be the one that release 1.1 signed off.
+# $(call check_eco_base,FOLDER,DIGESTS)
+define check_eco_base
+grep -E '^[0-9a-f]{64}  ' $(ECO_DIGESTS) > $(2) && ( cd $(1) && sha256sum --quiet -c $(abspath $(2)) ) && echo "eco base: PASS, final DEF, netlist and chain list equal release 1.1's" || { echo "eco base: FAIL, $(1) is not the layout of release 1.1"; false; }
+endef
+
 $(ECO_BUILD)/base.sha256: $(ECO_BASE_DIR)/13_eco.odb $(ECO_DIGESTS)
 	@mkdir -p $(@D)
-	@grep -E '^[0-9a-f]{64}  ' $(ECO_DIGESTS) > $@.partial
-	@cd $(ECO_BASE_DIR) && sha256sum --quiet -c $(abspath $@.partial) \
-	  || { rm -f $(abspath $@.partial); echo "eco base: FAIL, $(ECO_BASE_DIR) is not the layout of release 1.1"; exit 1; }
-	@mv -f $@.partial $@
-	@echo "eco base: PASS, final DEF, netlist and chain list equal release 1.1's"
+	@$(call check_eco_base,$(ECO_BASE_DIR),$@.partial) || { rm -f $@.partial; false; }
+	@if cmp -s $@.partial $@; then rm -f $@.partial; else mv -f $@.partial $@; fi
+
+# The base check on a copy of the base whose final DEF gains one comment
+# line must fail. Outside continuous integration and sign-off.
+ECO_BASE_CASE := $(ECO_BUILD)/selftest/base
+
+.PHONY: selftest-eco-base
+selftest-eco-base: $(ECO_BASE_DIR)/13_eco.odb
+	@rm -rf $(ECO_BASE_CASE)
+	@mkdir -p $(ECO_BASE_CASE)/final
+	@cp $(ECO_BASE_DIR)/final/wfu_final.def $(ECO_BASE_DIR)/final/wfu_final.v $(ECO_BASE_CASE)/final/
+	@cp $(ECO_BASE_DIR)/scan_chains.txt $(ECO_BASE_CASE)/
+	@echo "# changed" >> $(ECO_BASE_CASE)/final/wfu_final.def
+	@if ( $(call check_eco_base,$(ECO_BASE_CASE),$(ECO_BASE_CASE)/digests.txt) ) > $(ECO_BASE_CASE)/check.log 2>&1; then \
+	  echo "$@: FAIL, the base check passed the changed copy, log $(ECO_BASE_CASE)/check.log"; exit 1; \
+	fi; \
+	if ! grep -q 'final/wfu_final.def: FAILED' $(ECO_BASE_CASE)/check.log \
+	   || ! grep -q '^eco base: FAIL' $(ECO_BASE_CASE)/check.log; then \
+	  cat $(ECO_BASE_CASE)/check.log; echo "$@: FAIL, the base check did not name the changed DEF"; exit 1; \
+	fi; \
+	echo "$@: PASS, the base check failed on the changed copy"
 
 # The digests as written from a build of the release commit
 .PHONY: eco-base-digests
