@@ -206,7 +206,7 @@ foreach port {rast_ready warp_valid} {
   set loads  [lmap iterm [$net getITerms] {
     expr {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
   set buffer [odb::dbInst_create $block [$db findMaster $tap_buffer] ${prefix}tap_$port]
-  set tapped [new_net ${prefix}tap_$port]
+  set tapped [new_net ${prefix}${port}_tapped]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $tapped
   foreach iterm $loads {
@@ -649,6 +649,14 @@ puts [format "port registers  %d, %.1f to %.1f ps, %+.1f to %+.1f ps from the me
 # --------------------------------------------------------------------------
 # Database
 # --------------------------------------------------------------------------
+
+# Verilog gives cells and nets one name space, so no new net may take the
+# name of a cell.
+foreach net $new_nets {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "new net [$net getName] has the name of a cell"
+  }
+}
 
 # New cells and the nets that they touch, for the routing stage
 file mkdir $layout_dir/eco
