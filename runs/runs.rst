@@ -170,3 +170,12 @@ sign-off. A record of each run stands beside this file.
      - 
      - 
      - 
+   * - 17 stall counter ECO on the 1.1 layout
+     - 87,747 cells of 1.1 and the ECO logic
+     - final ECO layout, own checks, partial sign-off
+     - +40.5 (flow)
+     - 0
+     - +12.5 (flow)
+     - 0
+     - 
+     - 13,323

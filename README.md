@@ -15,6 +15,13 @@ memory release withdrew `fakeram_256x128`; its capacity stays 131,072 bits.
 
 ## Status
 
+Release 1.2 adds the intake and warp-bus stall counters (indices 9 and 10)
+as an ECO on the 1.1 layout (doc/specification.rst, section 13; runs/17).
+Its ECO layout is built and its own checks pass on it, and its recording
+run (runs/18, `make signoff --record` from a fresh clone of `e4b27ed`) is
+under way. Until that run and the release run pass, release 1.2 is **not
+signed off**, and version 1.1 below is the signed-off release.
+
 The block is **signed off** and released as version 1.1 (section below,
 runs/14 and runs/15). One `make signoff` from a fresh clone of commit
 `90e75d6`, beside the lock and with an empty build folder, ended in
