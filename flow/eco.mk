@@ -111,9 +111,11 @@ eco-all: $(ECO_BUILD)/13_eco.odb
 eco-layout-check: $(ECO_BUILD)/13_eco.odb
 	$(ECO_MAKE) layout-check CHECK_DB=$(ECO_BUILD)/16_eco_fix.odb
 
-# The clock check over every sink, the new ones included
+# The clock check over every sink, then the new sinks as the last ECO stage
+# listed them against the mean
 eco-clock-check: $(ECO_BUILD)/13_eco.odb
 	$(ECO_MAKE) layout-clock-check CLOCK_CHECK_DB=$(ECO_BUILD)/16_eco_fix.odb
+	@cat $(ECO_BUILD)/reports/eco_clock_sinks.txt
 
 eco-check-scan: $(ECO_BUILD)/13_eco.odb
 	$(MAKE) --no-print-directory check-scan CHECK_NETLIST=$(ECO_FINAL_NETLIST) \
