@@ -196,28 +196,49 @@ foreach {bit iterm} $snapshot_pins {
   $iterm connect [dict get $snapshot_nets "snapshot_next\[$bit\]"]
 }
 
-# The ready and valid outputs leave with little slack, so the ECO logic
-# reads each through a small buffer beside its driver rather than load
-# the net itself.
+# Every base net that the ECO logic reads feeds it through a small buffer
+# beside the net's driver. Read directly, the reset synchronizer's outputs,
+# the ready and valid outputs and the inputs behind their port buffers
+# slowed the 1.1 paths and port arcs on them by up to 47 ps, through the
+# load and wire of the new gates.
 set tap_buffer BUFx2_ASAP7_75t_R
 set taps       {}
-foreach port {rast_ready warp_valid} {
-  set net    [dict get $port_map $port]
-  set loads  [lmap iterm [$net getITerms] {
+set wide_taps  {}
+set local_pins 16
+dict for {port net} $port_map {
+  if {[string match snapshot_next_old* $port]} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {
     expr {[$iterm isInputSignal] && [lsearch -exact $new_cells [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
-  set buffer [odb::dbInst_create $block [$db findMaster $tap_buffer] ${prefix}tap_$port]
-  set tapped [new_net ${prefix}${port}_tapped]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set label  [string map {[ _ ] ""} $port]
+  set buffer [odb::dbInst_create $block [$db findMaster $tap_buffer] ${prefix}tap_$label]
+  set tapped [new_net ${prefix}${label}_tapped]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $tapped
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $tapped
   }
+  set place {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      dict set taps [$buffer getName] [list $x $y]
+      set place [[$iterm getInst] getLocation]
     }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set place [list [$box xMin] [$box yMin]]
+  }
+  if {$place eq ""} {
+    error "[$net getName] has no driver to place the tap of $port beside"
+  }
+  dict set taps [$buffer getName] $place
+  if {[llength [$net getITerms]] > $local_pins} {
+    dict set wide_taps [$buffer getName] 1
   }
   lappend new_cells $buffer
 }
@@ -229,8 +250,8 @@ puts "new cells       [llength $new_cells]: [llength $new_flops] registers, [lle
 
 # Each new cell starts at the mean of the pins that it shares a net with,
 # new cells taking the places of the round before. Nets of many pins, such
-# as the test enable, tell no place and are passed over.
-set local_pins 16
+# as the test enable, tell no place and are passed over, and so are the
+# taps of such nets, which stand beside their far drivers.
 set point {}
 foreach inst $new_cells {
   set core [$block getCoreArea]
@@ -252,7 +273,7 @@ for {set round 0} {$round < 20} {incr round} {
         continue
       }
       foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} {
+        if {[$other getInst] eq $inst || [dict exists $wide_taps [[$other getInst] getName]]} {
           continue
         }
         if {[dict exists $point [[$other getInst] getName]]} {
@@ -354,9 +375,20 @@ proc driver_arrival {net} {
   error "[$net getName] has no driver"
 }
 
+# A leaf of the register tree clocks flops. The macro clock nets belong to
+# the macro join and take no new sink.
+proc feeds_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc is_leaf {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFFHQN)} [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
   }
@@ -364,11 +396,11 @@ proc is_leaf {net} {
 }
 
 # Free nets whose driver lies within reach of a point, with their arrival
-set reach 60.0
+set reach 120.0
 proc candidates_near {x y leaves_only} {
   set found {}
   foreach net $::free_nets {
-    if {$net eq $::root_net || ($leaves_only && ![is_leaf $net])} {
+    if {$net eq $::root_net || [feeds_macro $net] || ($leaves_only && ![is_leaf $net])} {
       continue
     }
     lassign [driver_arrival $net] driver arrival
@@ -387,7 +419,7 @@ proc candidates_near {x y leaves_only} {
 # A clock input is tried on the nearest net, which tells the delay that
 # its cell and wires add, then on the nets ranked by that estimate. The
 # one that brings its registers nearest the mean stays.
-set trials     8
+set trials     1000
 set gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL}
 proc join_clock {iterms registers leaves_only} {
   lassign [[[lindex $iterms 0] getInst] getLocation] x y
