@@ -1216,9 +1216,10 @@ the next value of each snapshot register bit. It is synthesized with the 1.1
 settings and placed by the ECO. Because indices 9 and 10 read zero in 1.1,
 the ECO leaves the 1.1 read select as it is and joins the two counters to the
 snapshot register's next value through one OR gate a bit, the last gate
-before the register. The ready and valid outputs, which the stall events
-read, are tapped through a small buffer beside their drivers so that their
-port paths gain no load. The equivalence proof covers this second form of
+before the register. Every 1.1 net that the added logic reads, the ready
+and valid outputs and the reset synchronizer's outputs among them, feeds it
+through a small buffer beside the net's driver, so that the 1.1 paths on
+these nets gain only that buffer's input. The equivalence proof covers this second form of
 the change against the patched RTL.
 
 13.3 Clock, Scan and Timing Model

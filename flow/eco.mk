@@ -102,7 +102,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_BUILD)/12_finish.odb LAYOUT_DIR
              NETLIST=$(ECO_SYNTH_NETLIST) RTL_DIR=$(ECO_SRC)/rtl
 
 .PHONY: eco-all eco-layout-check eco-clock-check eco-check-scan eco-check-reset-x eco-timing-model
-.PHONY: eco-equivalence eco-hold-report eco-pins eco-layout-figures eco-timing-figures
+.PHONY: eco-equivalence eco-hold-report eco-pins eco-layout-figures eco-timing-figures eco-readme-picture eco-port-changes
 
 # ECO layout, GDS, picture and hand-off views
 eco-all: $(ECO_BUILD)/13_eco.odb
@@ -156,11 +156,24 @@ eco-pins: $(ECO_BUILD)/13_eco.odb
 	cmp doc/east_edge_pins.rst $(ECO_BUILD)/checks/east_edge_pins.rst \
 	  && echo "eco-pins: PASS, the east-edge pin table is unchanged"
 
+# The small routed picture of the README, now of the ECO layout
+eco-readme-picture: $(ECO_BUILD)/13_eco.odb
+	$(ECO_MAKE) readme-picture
+
 eco-layout-figures: $(ECO_BUILD)/13_eco.odb
 	$(ECO_MAKE) doc-layout-figures
 
 eco-timing-figures: $(ECO_BUILD)/13_eco.odb
 	$(ECO_MAKE) doc-timing-figures
+
+# Ports whose pin capacitance or model arcs differ between the 1.1 and the
+# ECO timing models, one file a corner, for the integration notes
+eco-port-changes: $(ECO_BUILD)/13_eco.odb
+	$(ECO_MAKE) layout-views
+	@for corner in slow typical fast; do \
+	  $(PYTHON) scripts/timing_model_changes.py $(ECO_BASE_DIR)/views/wfu_$$corner.lib \
+	    $(ECO_VIEW_DIR)/wfu_$$corner.lib $(ECO_VIEW_DIR)/port_changes_$$corner.txt || exit 1; \
+	done
 
 endif
 
