@@ -11,24 +11,36 @@ WFU Integration Notes
 
 The warp formation unit (``wfu``) sits beside each shader core of the GPU,
 between the rasterizer and depth unit on its north edge and the shader core
-on its east edge. It is one flat ASAP7 block of 101,675 cells after layout,
+on its east edge. It is one flat ASAP7 block of 102,016 cells after layout,
 with eight ``fakeram_256x64`` macros in a row along its south edge. The core
 clock ``clk`` runs at 1.25 ns and the configuration ring clock ``ring_clk``
 at 10 ns, asynchronous to it. Ports, fields and the rules seen at the ports
 are given in the WFU Interface Specification, and the design behind them in
 the WFU Block Specification.
 
-The figures in this document come from the layout of release 1.1, built by
-run 14, the recording sign-off run of that release, which ended in
-``SIGNOFF PASS wfu: 28 passed`` (WFU Layout Runs, run 14). The only change from
-release 1.0 is the order of the scan chains (section 7), with which the
-layout needs 2,611 hold buffers instead of 7,225
-(``make layout-hold-report``, and WFU Layout Runs, runs 10 and 13). Each
-figure names its source. ``make doc-layout-figures`` prints the figures of the layout and its
-views, ``make doc-timing-figures`` those of the timing models, and
-``make doc-pins`` writes the east-edge pin table. The slow corner is SS at
-0.63 V and 100 C, the typical corner TT at 0.70 V and 25 C, and the fast
-corner FF at 0.77 V and 0 C.
+These notes describe release 1.2. It adds two event counters, the intake
+and warp-bus stall cycles at indices 9 and 10, as an ECO on the layout of
+release 1.1 (WFU Block Specification, section 13). The ECO keeps every 1.1
+cell in its place, and it keeps the pins, the pin order, the outline, the
+power grid, the macros and the clock tree. It adds 341 cells: 34 scan
+flops, 2 clock gates, 205 other cells of the ECO logic, 15 tap buffers, 83
+hold buffers and 2 slew buffers. Every 1.1 net that the ECO logic reads
+feeds it through a ``BUFx2`` tap buffer beside the net's driver. The layout
+then holds 2,694 hold buffers (``make eco-hold-report``). The hand-off
+views of release 1.2 come from the ECO layout in ``build/wfu_eco``, and
+``build/wfu`` keeps the unchanged 1.1 layout on which the ECO is made.
+
+The ECO layout was built from commit ``2bdabbe`` and is the layout of run 18,
+the recording sign-off run of release 1.2 (WFU Layout Runs, run 18). Each
+figure names its source, and a figure of the sign-off report names its run.
+``make eco-layout-figures`` prints the figures of the ECO layout and its
+views, and ``make eco-timing-figures`` those of its timing models. The
+targets ``doc-layout-figures`` and ``doc-timing-figures`` give the same
+figures for the 1.1 layout, and ``make doc-pins`` writes the east-edge pin
+table. Where a section compares the two releases, the figures of release
+1.1 come from run 14, the recording sign-off run of release 1.1. The slow
+corner is SS at 0.63 V and 100 C, the typical corner TT at 0.70 V and 25 C,
+and the fast corner FF at 0.77 V and 0 C.
 
 2. Hand-off Views
 =================
@@ -36,69 +48,60 @@ corner FF at 0.77 V and 0 C.
 2.1 Files
 ---------
 
-``make`` builds the derived macro list, the synthesized netlist, the layout
-and the views below into ``build/wfu/views/``. ``make layout-views`` builds
-the layout and these views, and a single view can be built by its path,
-for example ``make build/wfu/views/wfu_slow.lib``. The views are listed
+``make eco-all`` builds the ECO layout on the 1.1 database and writes the
+views of release 1.2 into ``build/wfu_eco/views/``. ``make`` and ``make
+layout-views`` still build the 1.1 layout, on which the ECO is made, and
+its views in ``build/wfu/views/``. The views of release 1.2 are listed
 below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 16 20
+   :widths: 24 56 20
 
    * - File
      - Content
      - Corner or mode
-     - Make target
    * - ``wfu.gds``
-     - layout, copied from the finished layout
-       (``build/wfu/final/wfu_final.gds``)
+     - layout, copied from the finished ECO layout
+       (``build/wfu_eco/final/wfu_final.gds``)
      - 
-     - ``layout-final``, ``layout-views``
    * - ``wfu.lef``
      - abstract with pins, supply straps and obstructions (section 3)
      - 
-     - ``layout-views``
    * - ``wfu_slow.lib``
      - timing model
      - slow
-     - ``layout-views``
    * - ``wfu_typical.lib``
      - timing model
      - typical
-     - ``layout-views``
    * - ``wfu_fast.lib``
      - timing model
      - fast
-     - ``layout-views``
    * - ``wfu.v``
-     - final netlist of the ECO stage, with the scan chains stitched
+     - final netlist of the last ECO stage, with the scan chains stitched
      - 
-     - ``layout-views``
    * - ``wfu_slow.spef``
      - extracted parasitics of the routed block
      - slow
-     - ``layout-views``
    * - ``wfu_typical.spef``
      - extracted parasitics of the routed block
      - typical
-     - ``layout-views``
    * - ``wfu_fast.spef``
      - extracted parasitics of the routed block
      - fast
-     - ``layout-views``
    * - ``wfu_func.sdc``
      - constraints as the routed block reads them
      - ``func``
-     - ``layout-views``
    * - ``wfu_shift.sdc``
      - constraints as the routed block reads them
      - ``shift``
-     - ``layout-views``
    * - ``macro_list.txt``
      - derived macro list (section 9)
      - 
-     - ``macros``, ``layout-views``
+
+The abstract and the macro list of release 1.2 are the same files as those
+of release 1.1, byte for byte. The GDS, the netlist, the parasitics, the
+timing models (section 5.3) and the SDC views differ.
 
 The timing models are written one corner a session from the functional
 constraints without their driving cell, so that no input arc includes a
@@ -106,17 +109,18 @@ driver. They hold no shift-mode timing. The kit gives one set of extraction
 rules for every corner, and sign-off reads 117.96 pF
 of wire capacitance at each corner (run 14). Each SDC view gives every port
 delay against a named reference register, which stands for the mean clock
-arrival at the port registers, so the file needs no other script. In run 14
-the references are ``counts.bound[576]`` for ``clk`` and
+arrival at the port registers, so the file needs no other script. In the
+ECO layout the references are ``counts.late_count[1925]`` for ``clk`` and
 ``node.ring_word[11]`` for ``ring_clk``, against which the ``func`` view
-gives 2,246 and 64 port delays and the ``shift`` view 2,310 and 68. The
-SDC views belong to their layout, and those of release 1.0 name other
-registers.
+gives 2,246 and 64 port delays and the ``shift`` view 2,310 and 68
+(``make eco-layout-figures``). The SDC views belong to their layout. Those
+of release 1.1 name ``counts.bound[576]`` for ``clk`` and are otherwise the
+same, line for line.
 
-The chain list ``build/wfu/scan_chains.txt`` is written by the global
-placement stage and written again by the clock-tree stage, which stitches
-the chains anew (section 7). It is needed for test patterns and is not
-copied into the views folder.
+The chain list ``build/wfu_eco/scan_chains.txt`` is written by the first
+ECO stage, which splices the new flops into the chains of release 1.1
+(section 7). It is needed for test patterns and is not copied into the
+views folder.
 
 2.2 Estimates and Gaps
 ----------------------
@@ -149,7 +153,8 @@ must be merged at chip level.
 -----------
 
 The outline was fixed at RTL freeze (WFU Block Specification, section 9.1)
-and is given below, from the final layout of run 14.
+and the ECO keeps it. It is given below, from the ECO layout
+(``make eco-layout-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +169,7 @@ and is given below, from the final layout of run 14.
    * - macro row
      - eight macros of 16.72 x 42.00 um along the south edge of the core
    * - utilization
-     - 54.8% of the core after layout (run 14)
+     - 54.87% of the core after the ECO, against 54.8% in release 1.1
 
 3.2 Supply Pins
 ---------------
@@ -172,7 +177,7 @@ and is given below, from the final layout of run 14.
 The supply pins are the block's M9 straps, which run north and south over
 the core from y = 2.151 um to y = 149.049 um. VDD and VSS alternate every
 10.8 um, so each net repeats on a pitch of 21.6 um. The straps are listed
-below, from the abstract of run 14.
+below, from the abstract of the ECO layout, which is that of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -198,16 +203,16 @@ Below the M9 straps, an M8 mesh of the same width and pitch, M7 straps of
 0.544 um on a 10.8 um pitch, M6 straps of 0.288 um and M5 straps of 0.12 um,
 both on a 5.4 um pitch, feed the M1 and M2 rails. Over each macro the M5
 straps of each net lie on a 2.16 um pitch (WFU Block Specification, section
-10.2, and the final layout of run 14).
+10.2, and the ECO layout).
 
 3.3 Layers and Obstructions
 ---------------------------
 
 Signals route on M1 to M7, and M8 and M9 carry only the supply. The
 project's floorplan check found no signal wire or signal pin above M7 in the
-final layout of run 14. The signal pins sit on the die edge, in the layers
-listed below (abstract of run 14). Spans give the lower left corners of the
-first and last pin.
+ECO layout (``make eco-layout-check``). The signal pins sit on the die edge,
+in the layers listed below (abstract of the ECO layout). Spans give the
+lower left corners of the first and last pin.
 
 .. list-table::
    :header-rows: 1
@@ -254,16 +259,22 @@ shapes, from above M9.
 ``clk`` enters on M7 at the south-west corner, at x = 3.008 um on the south
 edge. The tree builder balances the whole core tree from that pin, with SLVT
 buffers and clock gates, and the eight macro clock pins are joined to it at
-the registers' latency (WFU Block Specification, section 10.1). The
-project's clock check (``make layout-clock-check``) measures the latest
+the registers' latency (WFU Block Specification, section 10.1). The ECO
+keeps this tree and adds 34 sinks to it. The two event registers sit on
+existing leaves near their sources, and the 32 counter flops sit behind two
+new ``ICGx3`` clock gates, each on an existing ungated clock net (WFU Block
+Specification, section 13.3). The clock pins of the gates themselves are
+not counted as sinks.
+
+The project's clock check (``make eco-clock-check``) measures the latest
 arrival and the skew over every sink, macro clock pins included, with
 extracted wires and the functional constraints, which drive the pin from a
-``BUFx2_ASAP7_75t_L`` and derate late delays by 5%. Its results on the
-run 14 layout over 12,750 sinks, of which 8 are macro clock pins, are listed
-below, with the mean arrival at the 1,240 port registers that
-sign-off uses for the port budgets and the clock tree paths that the timing
-models hold for the pin at 20 ps of clock slew. The check of release 1.0
-counted the macro clock pins twice and gave 12,758 sinks.
+``BUFx2_ASAP7_75t_L`` and derate late delays by 5%. Its results on the ECO
+layout over 12,784 sinks, of which 8 are macro clock pins and 34 are new,
+are listed below. The table also gives the mean arrival at the port
+registers that sign-off uses for the port budgets, and the clock tree paths
+that the timing models hold for the pin at 20 ps of clock slew (``make
+eco-timing-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -272,39 +283,73 @@ counted the macro clock pins twice and gave 12,758 sinks.
    * - Corner
      - Insertion delay
      - Skew
-     - Mean arrival at port registers
+     - Mean arrival at the 1,240 port registers, sign-off of run 14
      - Clock tree path in the model, fastest to slowest sink
    * - slow
-     - 271.3 ps
-     - 26.9 ps
+     - 271.5 ps
+     - 27.0 ps
      - 241.1 ps
-     - 215.4 to 250.7 ps
+     - 215.5 to 250.8 ps
    * - typical
-     - 213.1 ps
-     - 22.3 ps
+     - 213.2 ps
+     - 22.4 ps
      - 189.8 ps
-     - 170.4 to 198.5 ps
+     - 170.4 to 198.7 ps
    * - fast
-     - 182.8 ps
+     - 182.9 ps
      - 20.3 ps
      - 162.9 ps
-     - 146.3 to 171.3 ps
+     - 146.4 to 171.4 ps
+
+On the 1.1 layout the same check gave 271.3, 213.1 and 182.8 ps of
+insertion delay and 26.9, 22.3 and 20.3 ps of skew at the slow, typical and
+fast corners, over 12,750 sinks. The latest and the earliest sink are the
+same 1.1 flops on both layouts. At the slow corner the mean arrival over
+all sinks is 259.2 ps, and the new sinks arrive within 8.6 ps of it, as
+listed below (the ECO's sink report,
+``build/wfu_eco/reports/eco_clock_sinks.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - New sinks
+     - Flops
+     - From the mean, slow
+   * - ``stall_events[0]``, ``stall_events[1]``, on existing leaves
+     - 2
+     - -1.7 and +3.5 ps
+   * - ``counters.stall_counter[1]``, behind its clock gate
+     - 16
+     - +2.6 to +3.3 ps
+   * - ``counters.stall_counter[0]``, behind its clock gate
+     - 16
+     - +5.3 to +8.6 ps
+
+Before routing, on the placement estimate, the first ECO stage measured
+283.6 ps of insertion delay and 22.6 ps of skew over the same 12,784 sinks,
+and placed the arrivals of the 1,242 port registers between 9.1 ps before
+and 7.8 ps after the mean. No port register sits behind a new clock gate.
 
 The limits are 350 ps of insertion delay and 80 ps of skew at the slow
-corner, and 60 ps of clock pin slew at the typical corner, where the check
-measured 46.1 ps. Because the port budgets count from the port registers'
-clock, the chip's clock should reach the ``clk`` pin earlier than the
-neighbours' registers by about the mean arrival above.
+corner, and 60 ps of clock pin slew at the typical corner. There the check
+measured 47.7 ps on the ECO layout, at
+``counters.stall_counter[0].value[15]``, against 46.1 ps on the 1.1
+layout. Because the port budgets count from the port registers' clock, the
+chip's clock should reach the ``clk`` pin earlier than the neighbours'
+registers by about the mean arrival above.
 
 4.2 Ring Clock and Shift Clock
 ------------------------------
 
 ``ring_clk`` runs at 10 ns in both modes and enters on M5 at x = 4.320 um on
 the south edge, next to ``clk``. It has its own small tree, which reaches 79
-register clock pins, 33 of them behind its clock gates. The clock check holds
-them to the limits of the core clock, and its results on the run 14 layout
-are listed below, with the mean arrival at the 42 ring port
-registers from sign-off and the clock tree paths of the timing models.
+register clock pins, 33 of them behind its clock gates, and the ECO leaves
+it as it is. The clock check holds it to the limits of the core clock, and
+its results on the ECO layout are listed below, with the mean arrival at the
+ring port registers from sign-off and the clock tree paths of the timing
+models. The insertion delay and the model paths are within 0.1 ps of those
+of release 1.1, and the skew is the same.
 
 .. list-table::
    :header-rows: 1
@@ -313,15 +358,15 @@ registers from sign-off and the clock tree paths of the timing models.
    * - Corner
      - Insertion delay
      - Skew
-     - Mean arrival at port registers
+     - Mean arrival at the 42 port registers, sign-off of run 14
      - Clock tree path in the model, fastest to slowest sink
    * - slow
-     - 130.8 ps
+     - 130.9 ps
      - 5.6 ps
      - 118.0 ps
-     - 94.9 to 103.2 ps
+     - 94.9 to 103.3 ps
    * - typical
-     - 98.1 ps
+     - 98.2 ps
      - 4.4 ps
      - 88.5 ps
      - 74.1 to 80.8 ps
@@ -425,8 +470,9 @@ listed below.
 The timing models measure every arc from the edge at the ``clk`` or
 ``ring_clk`` pin, so the block's clock tree is part of each arc. Input
 setup can therefore be negative, and input hold is large. The values below
-are read from the run 14 models at 20 ps of clock and data slew and a 4 fF
-load by ``make doc-timing-figures``, and give the worst port of each group.
+are read from the models of the ECO layout at 20 ps of clock and data slew
+and a 4 fF load by ``make eco-timing-figures``, and give the worst port of
+each group. Section 5.3 compares them with release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -437,17 +483,17 @@ load by ``make doc-timing-figures``, and give the worst port of each group.
      - Hold, slow
      - Hold, fast
    * - ``rast_valid``, ``rast_data`` (305 of 321 bits)
-     - 299.5 ps
-     - 134.5 ps
-     - 109.0 ps
+     - 297.1 ps
+     - 137.2 ps
+     - 110.3 ps
    * - depth-unit inputs (78 bits)
-     - 243.3 ps
-     - 127.5 ps
-     - 108.5 ps
+     - 243.2 ps
+     - 127.6 ps
+     - 108.6 ps
    * - ``warp_ready``
-     - 273.6 ps
-     - 136.7 ps
-     - 109.6 ps
+     - 275.4 ps
+     - 135.4 ps
+     - 108.9 ps
    * - ``ring_in``, to ``ring_clk``
      - 369.6 ps
      - 24.2 ps
@@ -463,14 +509,14 @@ The clock-to-output arcs are listed below in the same way.
      - Latest, slow
      - Earliest, fast
    * - ``rast_ready``
-     - 826.4 ps
-     - 287.1 ps
+     - 840.4 ps
+     - 288.0 ps
    * - ``dep_retest_valid``, ``dep_retest_data``
-     - 740.6 ps
-     - 213.3 ps
+     - 751.6 ps
+     - 213.4 ps
    * - ``warp_valid``, ``warp_data`` (417 of 577 bits)
-     - 809.6 ps
-     - 211.6 ps
+     - 824.3 ps
+     - 211.7 ps
    * - ``ring_out``, from ``ring_clk``
      - 607.8 ps
      - 124.9 ps
@@ -479,7 +525,7 @@ Some port bits have no arc. Bits 155 to 148 and 315 to 308 of ``rast_data``,
 the low eight bits of each quad's sequence number, are not read. Bits 71 to
 52 of each warp lane are reserved and tied low. ``scan_en`` and ``test_mode``
 are held at 0 by the functional constraints. The reset pins have a setup arc
-from their one-cycle bound (772.3 ps for ``rst_n`` and 552.2 ps for
+from their one-cycle bound (774.6 ps for ``rst_n`` and 552.2 ps for
 ``ring_rst_n`` at the slow corner) and no hold arc, and each has the
 combinational arcs of section 6. The scan ports keep only their functional
 bound, so scan timing must be taken from the ``shift`` SDC view. The slow
@@ -487,9 +533,253 @@ model gives a minimum period of 1,209.5 ps on ``clk``, which is an estimate
 (section 2.2).
 
 Read as a cell of a small top under the same port budgets, the slow model
-gives the routed block's worst setup and hold slack of every interface and
-direction within 1.2 ps (``make check-timing-model`` on the layout of run
-14, with the method of WFU Layout Runs, run 11).
+gives the routed ECO block's worst setup and hold slack of every interface
+and direction within 1.2 ps (``make eco-timing-model``, with the method of
+WFU Layout Runs, run 11).
+
+5.3 Changes in Release 1.2
+--------------------------
+
+The ECO changes the timing models at more ports than the two inputs that
+the stall events read. The models of the ECO layout were compared with
+those of run 14 at each corner by ``scripts/timing_model_changes.py``. For
+every port it reads the pin capacitance and the largest value of every
+table of every arc, and it lists each figure that moves by more than
+0.001 fF or 0.1 ps. It lists 984 ports at the slow corner, 441 at the
+typical corner and 388 at the fast corner. Every port that it does not
+list at a corner keeps its pin capacitance within 0.001 fF, and the largest
+value of every table that it compares within 0.1 ps, at that corner.
+
+The comparison has two limits. An arc is known to it by its related pin,
+its timing type and its table, so where an output has two arcs of one kind,
+for its earliest and its latest path, only the second, the latest path, is
+compared. Many outputs have such pairs from their clock, and
+``rast_ready``, ``warp_valid``, ``dep_retest_valid`` and ``ring_out`` from
+their reset, so the earliest arcs of the outputs are not covered by the
+figures below. Section 5.2 gives the earliest arc of each output group at
+the fast corner, at its worst port, which is within 0.9 ps of the 287.1,
+213.3, 211.6 and 124.9 ps of release 1.1 (``make doc-timing-figures``). The
+limit of 0.1 ps is also tested in floating point, so a change of exactly
+0.10 ps is listed at some figures and not at others. Of the listed ports,
+3 at the slow corner, 16 at the typical corner and 38 at the fast corner,
+all 22 depth-unit inputs at the fast corner among them, are listed for such
+changes alone.
+
+The single ports that the comparison lists are given below, except
+``scan_en`` and ``ring_clk``, which follow with the groups. A delay or check
+figure is the larger of the largest values of its rise and fall delay or
+constraint tables, in ps, and a capacitance is given in fF. The pin
+capacitance of ``warp_ready`` is unchanged within 0.001 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 11 11 11 11 12 12
+
+   * - Port
+     - Figure
+     - Slow, 1.1
+     - Slow, 1.2
+     - Typical, 1.1
+     - Typical, 1.2
+     - Fast, 1.1
+     - Fast, 1.2
+   * - ``rast_valid``
+     - setup
+     - 360.38
+     - 357.94
+     - 231.70
+     - 229.98
+     - 162.94
+     - 161.78
+   * - ``rast_valid``
+     - hold
+     - 91.93
+     - 94.45
+     - 92.77
+     - 94.61
+     - 94.89
+     - 96.08
+   * - ``rast_valid``
+     - capacitance
+     - 0.6790
+     - 0.6835
+     - 0.7068
+     - 0.7113
+     - 0.7496
+     - 0.7541
+   * - ``warp_ready``
+     - setup
+     - 331.40
+     - 333.09
+     - 212.42
+     - 213.66
+     - 147.40
+     - 148.41
+   * - ``warp_ready``
+     - hold
+     - 171.25
+     - 169.93
+     - 143.81
+     - 142.96
+     - 130.05
+     - 129.35
+   * - ``rast_ready``
+     - from ``clk``
+     - 1,058.52
+     - 1,072.56
+     - 732.90
+     - 742.03
+     - 552.92
+     - 559.13
+   * - ``rast_ready``
+     - from ``rst_n``
+     - 644.89
+     - 649.87
+     - 437.28
+     - 440.52
+     - 320.81
+     - 323.07
+   * - ``rast_ready``
+     - capacitance
+     - 0.2101
+     - 0.2135
+     - 0.2101
+     - 0.2135
+     - 0.2101
+     - 0.2135
+   * - ``warp_valid``
+     - from ``clk``
+     - 1,123.67
+     - 1,138.35
+     - 765.21
+     - 774.74
+     - 568.77
+     - 575.28
+   * - ``warp_valid``
+     - from ``rst_n``
+     - 709.98
+     - 715.61
+     - 469.60
+     - 473.25
+     - 334.34
+     - 336.94
+   * - ``dep_retest_valid``
+     - from ``clk``
+     - 1,054.66
+     - 1,065.59
+     - 722.04
+     - 729.27
+     - 539.25
+     - 544.28
+   * - ``dep_retest_valid``
+     - from ``rst_n``
+     - 640.79
+     - 642.67
+     - 426.35
+     - 427.70
+     - 304.12
+     - 305.21
+   * - ``rst_n``
+     - setup
+     - 831.36
+     - 833.61
+     - 556.18
+     - 557.79
+     - 398.52
+     - 399.79
+   * - ``rst_n``
+     - capacitance
+     - 1.2776
+     - 1.2938
+     - 1.3613
+     - 1.3774
+     - 1.4915
+     - 1.5077
+   * - ``test_mode``
+     - capacitance
+     - 6.4651
+     - 6.2266
+     - 6.5545
+     - 6.3439
+     - 6.6887
+     - 6.5206
+   * - ``clk``
+     - clock tree path, slowest sink
+     - 311.91
+     - 312.11
+     - 252.47
+     - 252.62
+     - 219.06
+     - 219.20
+
+At ``clk`` the comparison also lists the clock tree path to the fastest
+sink at the slow corner, from 274.41 to 274.52 ps, and one table of the
+minimum pulse width at the typical and fast corners, the rise table from
+60.55 to 61.76 ps and the fall table from 97.62 to 98.68 ps. The minimum
+period of ``clk`` is unchanged.
+
+The port groups are summarized below, with the number of ports that the
+comparison lists at each corner and the range of the changes, in ps unless
+a capacitance is named. A range that starts or ends at 0.10 ps holds
+changes of exactly that size (see above). Arcs from the clock are the
+latest paths only. ``ring_in`` and ``ring_rst_n`` are not listed at any
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Ports
+     - Slow
+     - Typical
+     - Fast
+   * - ``rast_data``
+     - 304 ports, setup -3.67 to +1.39, hold -1.52 to +3.34
+     - 302 ports, setup -2.27 to +0.80, hold -1.01 to +2.08
+     - 293 ports, setup -1.73 to +0.57, hold -0.71 to +1.56
+   * - ``warp_data``
+     - 408 ports, -1.11 to +8.98
+     - 28 ports, -0.74 to +5.97
+     - 26 ports, -0.47 to +3.98
+   * - ``dep_retest_data``
+     - 144 ports, +0.10 to +0.23
+     - 36 ports, +0.10 to +0.16
+     - 5 ports, +0.10 to +0.12
+   * - depth-unit inputs
+     - 78 ports, setup -0.13 to -0.10, hold +0.11 to +0.15
+     - 33 ports, setup -0.11 to -0.10, hold +0.10 to +0.11
+     - 22 ports, hold +0.10
+   * - ``scan_in``
+     - 16 ports, setup -2.73 to +31.52
+     - 15 ports, setup -1.74 to +20.27
+     - 15 ports, setup -1.63 to +13.25
+   * - ``scan_out``
+     - 17 ports, +0.17 to +2.15
+     - 17 ports, +0.12 to +1.41
+     - 17 ports, +0.11 to +0.97
+   * - ``ring_out``
+     - 7 ports, from ``ring_clk`` +0.10 to +0.12, from ``ring_rst_n``
+       +0.11 to +0.13
+     - none
+     - none
+   * - ``ring_clk``
+     - capacitance +0.0024 fF
+     - capacitance +0.0025 fF
+     - capacitance +0.0025 fF
+   * - ``scan_en``
+     - capacitance -0.0091 fF
+     - capacitance -0.0091 fF
+     - capacitance -0.0091 fF
+
+The ``scan_in`` and ``scan_out`` counts include bit 16, which is listed
+only for its pin capacitance, and at the typical and fast corners
+``scan_in[0]``, listed in the same way. The pin capacitance moves at the
+same bits at every corner: at 15 bits of ``rast_data``, within -0.0053 to
++0.0064 fF, at 15 bits of ``warp_data``, within -0.0047 to +0.0022 fF, at
+``scan_in`` bits 0, 5 to 7 and 16, within -0.0028 to +0.0020 fF, and at
+``scan_out`` bits 0, 4 to 7 and 16, within -0.0055 to +0.0022 fF. The
+chip-level timing of the rasterizer and shader-core handshakes and of the
+depth unit's re-test valid must be taken from the models of release 1.2.
 
 6. Resets
 =========
@@ -530,33 +820,39 @@ Specification, section 10, and WFU Block Specification, section 6).
 depth unit and the shader core share, so a core reset discards work on both
 sides of every core port. The timing models give the combinational arcs from
 ``rst_n`` to ``rast_ready``, ``warp_valid`` and ``dep_retest_valid`` as
-387.5 ps, 370.5 ps and 301.7 ps, and from ``ring_rst_n`` to ``ring_out`` as
-391.9 ps, at the slow corner (run 14).
+392.4 ps, 376.1 ps and 303.6 ps, and from ``ring_rst_n`` to ``ring_out`` as
+392.0 ps, at the slow corner (``make eco-timing-figures``).
 
 7. Scan
 =======
 
-Every flop outside the synchronizers is an ``SDFHx1`` scan flop, in 16 core
-chains and one ring chain. The 12 flops of the synchronizers stay plain and
-lie outside every chain. The chains are stitched by location after the first
-global placement, and stitched again by clock leaf once the clock trees are
-built, so that nearly every link joins two flops on one leaf net of the tree
-(WFU Block Specification, section 8). The core leaves are taken from south
-to north and cut into 16 chains of equal length. Each chain visits its
-leaves east along the lower half of its band and west along the upper half,
-with the leaves under one parent net kept together, and takes each leaf's
-flops nearest first. The ring chain is ordered in the same way. In the layout of run 14, 12,342
-of the 12,792 links join two flops on one leaf.
+Every flop outside the synchronizers is an ``SDFHx1`` scan flop, 12,843 in
+all, in 16 core chains and one ring chain. The 12 flops of the synchronizers
+stay plain and lie outside every chain. The 1.1 flow stitches the chains by
+location after the first global placement, and stitches them again by
+clock leaf once the clock trees are built, so that nearly every link
+joins two flops on one leaf net of the tree (WFU Block Specification,
+section 8). The core leaves are taken from south to north and cut into 16
+chains of equal length. Each chain visits its leaves east along the lower
+half of its band and west along the upper half, with the leaves under one
+parent net kept together, and takes each leaf's flops nearest first. The
+ring chain is ordered in the same way.
 
-This order is new in release 1.1. Every chain runs through its flops in
-another order than in release 1.0, and flops have moved between the core
-chains, so test patterns must be generated from the chain list of the 1.1
-layout. The ports, the lengths and the clock of each chain are unchanged.
+Release 1.2 keeps these chains. The ECO splices each of its 34 new flops
+into the nearest link of a core chain, three into each of chains 4 and 5
+and two into each other core chain, and leaves the ring chain as it is
+(WFU Block Specification, section 13.3). Every 1.1 flop keeps its chain and
+its place in the order of its chain. In the ECO layout 12,327 of the 12,826
+links join two flops on one leaf, against 12,342 of 12,792 in release 1.1
+(``make eco-layout-figures``). Every core chain is longer than in release
+1.1, so test patterns must be made from the chain list of release 1.2,
+``build/wfu_eco/scan_chains.txt``, which the first ECO stage writes.
 
 ``SDFHx1`` has only an inverted output, so every flop of a chain inverts,
 and a chain with an odd number of flops inverts the pattern from ``scan_in``
-to ``scan_out``. The chains of run 14 are listed below
-(``build/wfu/scan_chains.txt``, as the clock-tree stage writes it).
+to ``scan_out``. The chains of release 1.2 are listed below, from that chain
+list. Chains 4 and 5 now hold an odd number of flops and invert, which
+they did not in release 1.1, when every core chain held 796 flops.
 
 .. list-table::
    :header-rows: 1
@@ -567,12 +863,16 @@ to ``scan_out``. The chains of run 14 are listed below
      - Clock
      - Flops each
      - Output inverted
-   * - 0 to 15
-     - ``scan_in[0]`` to ``scan_in[15]``, ``scan_out[0]`` to
-       ``scan_out[15]``
+   * - 0 to 3, 6 to 15
+     - ``scan_in`` and ``scan_out`` bits of the same number
      - ``clk``
-     - 796
+     - 798
      - no
+   * - 4, 5
+     - ``scan_in[4]``, ``scan_out[4]``, ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 799
+     - yes
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``ring_clk``
@@ -581,18 +881,21 @@ to ``scan_out``. The chains of run 14 are listed below
 
 The shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both
 clocks at 10 ns (100 MHz). Every clock gate is then open, and the reset pins
-reach the flops directly. A full load of the core chains takes 796 cycles,
-7.96 us. The scan ports sit on the west edge, with the ring chain and
+reach the flops directly. A full load of the core chains takes 799 cycles,
+7.99 us. The scan ports sit on the west edge, with the ring chain and
 ``rst_n`` at its south end, each core chain in its own band from south to
 north, and ``scan_en`` and ``test_mode`` between chains 7 and 8. The
-project's scan shift simulation passed through all 17 chains in the new
-order on the final netlist of run 14.
+project's scan shift simulation passed through all 17 chains of the final
+netlist of the ECO layout and checked 1,828 output bits (``make
+eco-check-scan``).
 
 In the ``func`` mode ``scan_en`` and ``test_mode`` must be held at 0. Each
-``scan_out`` bit then follows the last flop of its chain. Every chain ends on
-a flop that loads a value in reset, so each ``scan_out`` bit is known once
-both resets have been applied, as the four-state reset check showed on the
-final netlist of run 14. No chip logic should use ``scan_out`` outside test.
+``scan_out`` bit then follows the last flop of its chain. The ECO places no
+new flop at the end of a chain, and every chain ends on a flop that loads a
+value in reset. Each ``scan_out`` bit is therefore known once both resets
+have been applied, as the four-state reset check showed on the final
+netlist of run 14 and again on that of the ECO layout (``make
+eco-check-reset-x``). No chip logic should use ``scan_out`` outside test.
 
 8. Power and IR Drop
 ====================
@@ -661,9 +964,10 @@ figures, so the chip must keep its part within what is left of the limit.
 
 The memory release withdraws ``fakeram_256x128``. At build time
 ``make macros`` lists the kit's SRAM and register-file macros, removes that
-shape and nothing else, and writes the derived macro list. The list of run 14
-holds 17 shapes, each with its LEF and its typical Liberty view, and the
-flow reads macro views only from it. The list is a hand-off view
+shape and nothing else, and writes the derived macro list. The list holds
+17 shapes, each with its LEF and its typical Liberty view (``make
+eco-layout-figures``), and the flow reads macro views only from it. The ECO
+reads the same list as release 1.1. The list is a hand-off view
 (section 2.1).
 
 The pending-quad buffer is rebanked onto eight ``fakeram_256x64`` macros, two
@@ -762,9 +1066,11 @@ are repeated below, with the bits of the last lane.
      - 575 to 556
 
 The table of every east-edge pin, with its layer and position, is generated
-from the final layout of run 14 by ``make doc-pins`` and included below.
-Release 1.1 changes only the scan chains, and the table is the same as that
-of release 1.0, pin for pin.
+from the 1.1 layout by ``make doc-pins`` and included below. Release 1.2
+leaves it unchanged. ``make eco-pins`` writes the table again from the ECO
+layout and finds it equal to the included table, byte for byte. The pin
+order and every pin's layer and position are therefore those of releases
+1.0 and 1.1, pin for pin.
 
 .. include:: east_edge_pins.rst
 
