@@ -31,7 +31,10 @@ views of release 1.2 come from the ECO layout in ``build/wfu_eco``, and
 ``build/wfu`` keeps the unchanged 1.1 layout on which the ECO is made.
 
 The ECO layout was built from commit ``2bdabbe`` and is the layout of run 18,
-the recording sign-off run of release 1.2 (WFU Layout Runs, run 18). Each
+the recording sign-off run of release 1.2, which ended in
+``SIGNOFF PASS wfu_eco: 29 passed`` (WFU Layout Runs, run 18). The figures
+of the make targets below were read from a build of the same commit whose
+final DEF, netlist, chain list and views equal run 18's byte for byte. Each
 figure names its source, and a figure of the sign-off report names its run.
 ``make eco-layout-figures`` prints the figures of the ECO layout and its
 views, and ``make eco-timing-figures`` those of its timing models. The
@@ -106,8 +109,8 @@ timing models (section 5.3) and the SDC views differ.
 The timing models are written one corner a session from the functional
 constraints without their driving cell, so that no input arc includes a
 driver. They hold no shift-mode timing. The kit gives one set of extraction
-rules for every corner, and sign-off reads 117.96 pF
-of wire capacitance at each corner (run 14). Each SDC view gives every port
+rules for every corner, and sign-off reads 119.20 pF
+of wire capacitance at each corner (run 18). Each SDC view gives every port
 delay against a named reference register, which stands for the mean clock
 arrival at the port registers, so the file needs no other script. In the
 ECO layout the references are ``counts.late_count[1925]`` for ``clk`` and
@@ -283,22 +286,22 @@ eco-timing-figures``).
    * - Corner
      - Insertion delay
      - Skew
-     - Mean arrival at the 1,240 port registers, sign-off of run 14
+     - Mean arrival at the 1,242 port registers, sign-off of run 18
      - Clock tree path in the model, fastest to slowest sink
    * - slow
      - 271.5 ps
      - 27.0 ps
-     - 241.1 ps
+     - 241.4 ps
      - 215.5 to 250.8 ps
    * - typical
      - 213.2 ps
      - 22.4 ps
-     - 189.8 ps
+     - 190.1 ps
      - 170.4 to 198.7 ps
    * - fast
      - 182.9 ps
      - 20.3 ps
-     - 162.9 ps
+     - 163.1 ps
      - 146.4 to 171.4 ps
 
 On the 1.1 layout the same check gave 271.3, 213.1 and 182.8 ps of
@@ -358,7 +361,7 @@ of release 1.1, and the skew is the same.
    * - Corner
      - Insertion delay
      - Skew
-     - Mean arrival at the 42 port registers, sign-off of run 14
+     - Mean arrival at the 42 port registers, sign-off of run 18
      - Clock tree path in the model, fastest to slowest sink
    * - slow
      - 130.9 ps
@@ -436,7 +439,7 @@ loads its scan input. In the ``func`` mode the scan ports are bounded to
 1,250 ps from the pin, and each reset pin to one cycle of its own clock.
 ``scan_en`` and ``test_mode`` are static and have no budget.
 
-The port checks of sign-off in run 14 at the slow and fast corners are
+The port checks of sign-off in run 18 at the slow and fast corners are
 listed below.
 
 .. list-table::
@@ -449,15 +452,15 @@ listed below.
      - Worst point
    * - spread of port register arrivals, ``clk``
      - slow
-     - 10.5 ps, limit 62.5 ps
+     - 10.8 ps, limit 62.5 ps
      - ``packer.output_buffer.out_data_q[224]``
    * - output setup slack
      - slow
-     - +157.3 ps
+     - +143.6 ps
      - ``core_reset.stage_one`` to ``rast_ready``
    * - output hold slack
      - slow
-     - +103.2 ps
+     - +102.9 ps
      - ``warp_data[448]``
    * - output hold slack
      - fast
@@ -904,9 +907,11 @@ eco-check-reset-x``). No chip logic should use ``scan_out`` outside test.
 ---------
 
 Power was measured at the typical corner in the ``func`` mode on the
-testbench's workload run, 10,684 ns at the 1.25 ns
-clock, with 3 mW added for each macro at full access rate. The figures of
-sign-off in run 14 are listed below.
+testbench's workload run, 10,984 ns at the 1.25 ns
+clock, with 3 mW added for each macro at full access rate. The run of the
+patched testbench is 300 ns longer than that of release 1.1, because its
+closing counter check reads two more indices. The figures of sign-off in
+run 18 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -915,17 +920,17 @@ sign-off in run 14 are listed below.
    * - Part
      - Power at TT
    * - sequential cells
-     - 9.95 mW
+     - 9.93 mW
    * - clock network
      - 4.14 mW
    * - combinational cells
-     - 2.80 mW
+     - 2.77 mW
    * - macros, typical Liberty power
      - 18.29 mW
    * - macros, 3 mW each
      - 24.00 mW
    * - total
-     - 59.18 mW
+     - 59.13 mW
 
 Leakage accounts for 1.17 mW of the total. The activity comes from a
 simulation without cell delays, so glitch power is not included. The macro
@@ -936,7 +941,7 @@ power, and with it the total, is an estimate (section 2.2).
 
 Static IR drop was analysed at that power with ideal supplies at the 11 M9
 straps of each net. The limit is 2% of the supply on each rail (WFU Block
-Specification, section 10.2). The results of sign-off in run 14 are listed
+Specification, section 10.2). The results of sign-off in run 18 are listed
 below.
 
 .. list-table::
@@ -978,7 +983,8 @@ Specification, section 3.2). The capacity is unchanged, since
 ``make check-macro`` searches the derived macro list and every netlist, DEF
 and GDS under the build folder, and fails if any of them holds the
 withdrawn macro. ``make check-selftest`` shows that the check fails on a
-netlist with the macro added. In run 14 the check searched 63 views and the list, and none held
+netlist with the macro added. In run 18 the check searched 111 views, those
+of the 1.1 and the ECO build folders, and the list, and none held
 ``fakeram_256x128``.
 
 10. East-Edge Pin Order
