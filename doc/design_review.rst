@@ -295,6 +295,7 @@ The table below gives each failing case in the format of section 1.
      - medium
      - Digests of the final DEF, netlist and chain list of the 1.1 release
        run are kept in ``eco/`` and compared before the ECO edits anything.
-     - the ECO's base check, which stops on a digest mismatch and is run
-       once on a changed input, where it must fail
-       (``make selftest-eco-base``)
+     - the ECO's base check, which stops on a digest mismatch and failed
+       once on a base whose final DEF gained one comment line
+       (``make selftest-eco-base``), and passed on the rebuilt base in
+       run 18
