@@ -94,6 +94,9 @@ Known weaknesses:
 - The new flops' scan-enable pins hang on the scan-enable branch of the
   nearest 1.1 flop, and the worst slew of the layout, 0.269 ns at SS
   against 0.32 ns, is now at one of them.
+- Each new clock gate drives its 16 flops directly. Their clock pin slew is
+  47.7 ps at TT, where the limit of 60 ps is held, but 63.6 ps at SS, where
+  no check holds it (runs/18).
 - The macro's timing, power and IR drop figures rest on its typical-only
   view and are estimates.
 - The self-tests of the own checks are outside CI and sign-off and ran once
