@@ -102,8 +102,9 @@ Known weaknesses:
 - The self-tests of the own checks are outside CI and sign-off and ran once
   (tools/README.rst, section 8).
 - CI runs the function checks of both configurations side by side and took
-  15 minutes on a clean clone; the ECO configuration's coverage and mutants
-  take about 16 minutes of it.
+  989 s on a clean clone of `69eb314`, within the 20 minutes aimed at but
+  with little room; the ECO configuration's coverage and mutants take
+  about 16 minutes of it.
 
 ## Release 1.2
 
@@ -351,7 +352,7 @@ the withdrawn-macro check.
 |---|---|---|
 | `make` | macro list, synthesis, the 1.1 layout to GDS and its hand-off views, at 4 threads | 15 minutes (runs/18) |
 | `make eco-copy eco-all` | patched copy, reference synthesis, base check, ECO stages, ECO GDS and views in `build/wfu_eco/views/` | 8 minutes (runs/18) |
-| `make ci` | the checks above, as CI runs them | 15 minutes (a clean clone of `e4b27ed`) |
+| `make ci` | the checks above, as CI runs them | 17 minutes (a clean clone of `69eb314`) |
 | `make signoff` | `make`, the ECO, each own check on the ECO layout and the sign-off command on `signoff/wfu_eco.toml` at 12 cores, one result line each; `SIGNOFF_FLAGS` passes `--record` or `--release` | 126 minutes (runs/18) |
 | `make signoff-1.1` | the same for the 1.1 layout and `signoff/wfu.toml` | 101 minutes (runs/14) |
 | `make eco-equivalence`, `make eco-layout-check`, `make eco-clock-check`, `make eco-check-scan`, `make eco-check-reset-x`, `make eco-timing-model`, `make eco-hold-report`, `make eco-pins` | the own checks on the ECO layout | |
