@@ -298,4 +298,4 @@ The table below gives each failing case in the format of section 1.
      - the ECO's base check, which stops on a digest mismatch and failed
        once on a base whose final DEF gained one comment line
        (``make selftest-eco-base``), and passed on the rebuilt base in
-       run 18
+       runs 18 and 19

@@ -188,3 +188,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,324
+   * - 19 release run of 1.2
+     - 1.1 and the ECO logic, 341 cells added
+     - GDS, ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +40.5 (flow); +53.2 sign-off
+     - 0
+     - +12.5 (flow); +12.0 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,324

@@ -15,9 +15,8 @@ memory release withdrew `fakeram_256x128`; its capacity stays 131,072 bits.
 
 ## Status
 
-Release 1.2 is **signed off** by its recording run (runs/18), and its
-release run (runs/19) is under way; version 1.1 stays the last released
-version until that run passes. Release 1.2 adds the intake and warp-bus stall
+The block is **signed off** and released as version 1.2 (section below,
+runs/18 and runs/19). Release 1.2 adds the intake and warp-bus stall
 counters (indices 9 and 10) as an ECO on the signed-off 1.1 layout
 (doc/specification.rst, section 13). One `make signoff` from a fresh clone
 of commit `2bdabbe`, beside the lock and with an empty build folder,
@@ -27,8 +26,8 @@ configuration `signoff/wfu_eco.toml`, with every own check of the project
 passing on the ECO layout (runs/18). Its figures are recorded in
 `runs/signoff.csv`, and the figures below come from it unless a row names
 another run. The release run of the release commit `69eb314` with
-`--release` is under way (runs/19); until it passes, the release bars of
-1.2 are not shown.
+`--release` passed with the same layout and every recorded figure matched
+(`SIGNOFF PASS wfu_eco: 30 passed`, runs/19).
 
 Closed: the RTL of 1.1, frozen, and the stall counters as a patch of it
 (`eco/rtl.patch`); the testbench of 1.1, equal to the lock, with its twelve
@@ -139,11 +138,16 @@ lock, with empty build folders:
 - runs/18, the recording run of commit `2bdabbe` with `--record`:
   `SIGNOFF PASS wfu_eco: 29 passed`, every own check passing, 126 minutes. It wrote the
   `wfu_eco` rows of `runs/signoff.csv`, which `69eb314` adds.
-- runs/19, the release run of `69eb314` with `--release`: under way.
+- runs/19, the release run of `69eb314` with `--release`:
+  `SIGNOFF PASS wfu_eco: 30 passed`, the lock compared and every recorded
+  figure matched, every own check passing, 128 minutes. Its final DEF,
+  netlist and views equal those of run 18 byte for byte, the GDS's date
+  stamps aside.
 
 `69eb314` differs from `2bdabbe` by documents, run records, the picture, the
 port-change and picture targets and `runs/signoff.csv`, none of which
-changes what `make` builds.
+changes what `make` builds. The commits after `69eb314` change documents,
+tool notes and run records only.
 
 The ECO layout compares with the 1.1 layout as below (runs/18; runs/14 for
 1.1).
