@@ -44,6 +44,10 @@ package wfu_ref_pkg;
   localparam int COUNT_RETIRES_DROPPED = 6;
   localparam int COUNT_RESULTS_DROPPED = 7;
   localparam int COUNT_FLAGS           = 8;
+  localparam int COUNT_INTAKE_STALLS   = 9;
+  localparam int COUNT_WARP_STALLS     = 10;
+  localparam int COUNT_LAST            = 10;
+  localparam int COUNT_LIMIT           = 65535;
 
   // ------------------------------------------------------------------------
   // Port fields
@@ -343,6 +347,14 @@ package wfu_ref_pkg;
     bit               flag_retire;
     bit               flag_result;
 
+    // stall cycles at the intake (0) and on the warp bus (1), never cleared,
+    // and their totals at the last clear or core reset
+    longint           stall_seen[2];
+    longint           stall_before[2];
+    longint           stall_base_low[2];
+    longint           stall_base_high[2];
+    int               stall_streak;
+
     // liveness
     longint           last_activity;
     int               flush_interval;
@@ -362,6 +374,11 @@ package wfu_ref_pkg;
       quads_left = 0;
       last_accepted_id = 0;
       settled_activity = -1;
+      foreach (stall_seen[i]) begin
+        stall_seen[i] = 0;
+        stall_before[i] = 0;
+      end
+      stall_streak = 0;
       prediction = new();
       reset();
     endfunction
@@ -393,6 +410,19 @@ package wfu_ref_pkg;
       late_accepted = 0;
       flag_retire = 0;
       flag_result = 0;
+      foreach (stall_seen[i]) begin
+        stall_base_low[i] = stall_seen[i];
+        stall_base_high[i] = stall_seen[i];
+      end
+    endfunction
+
+    // A clear that reached the core somewhere between two totals, with the
+    // stall counts still running
+    function void clear_stalls_between(longint low[2], longint high[2]);
+      foreach (stall_seen[i]) begin
+        stall_base_low[i] = low[i];
+        stall_base_high[i] = high[i];
+      end
     endfunction
 
     function bit tile_index_free(bit [11:0] index);
@@ -837,8 +867,41 @@ package wfu_ref_pkg;
     // Event counters read back over the ring
     // ----------------------------------------------------------------------
 
+    // One core cycle at the ports, out of reset
+    function void stall(bit intake, bit warp);
+      stall_before = stall_seen;
+      if (intake) stall_seen[0]++;
+      if (warp) stall_seen[1]++;
+      if (intake && warp) stall_streak++;
+      else stall_streak = 0;
+    endfunction
+
+    function longint limited(longint value);
+      return (value > COUNT_LIMIT) ? COUNT_LIMIT : value;
+    endfunction
+
+    // A snapshot of a stall counter taken while the total moved from first to last.
+    // The counter may lag its stall by one cycle, so the low end is the total
+    // one cycle before the snapshot was asked for.
+    function void check_stall_window(int index, longint value, longint first, longint last);
+      int     side;
+      longint low;
+      longint high;
+      side = index - COUNT_INTAKE_STALLS;
+      low = limited(first - stall_base_high[side]);
+      high = limited(last - stall_base_low[side]);
+      if (value < low || value > high) begin
+        if (low == high) fail($sformatf("event counter %0d reads %0d, expected %0d", index, value, low));
+        else fail($sformatf("event counter %0d reads %0d, expected %0d to %0d", index, value, low, high));
+      end
+    endfunction
+
     function void check_counter(int index, longint value);
       longint expected;
+      if (index == COUNT_INTAKE_STALLS || index == COUNT_WARP_STALLS) begin
+        check_stall_window(index, value, stall_seen[index - COUNT_INTAKE_STALLS], stall_seen[index - COUNT_INTAKE_STALLS]);
+        return;
+      end
       if (index == COUNT_HELD) begin
         if (value < count[COUNT_REQUESTS] || value > count[COUNT_REQUESTS] + late_accepted)
           fail($sformatf("event counter 1 (held) reads %0d, expected %0d to %0d", value, count[COUNT_REQUESTS],

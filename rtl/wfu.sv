@@ -363,10 +363,24 @@ module wfu
     end
   end
 
+  // Stall cycles at the intake and on the warp bus. The ready outputs are
+  // low during the core reset, which clears these flops in any case.
+  logic [1:0] stall_events;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stall_events <= '0;
+    end else begin
+      stall_events[0] <= rast_valid & ~rast_ready;
+      stall_events[1] <= warp_valid & ~warp_ready;
+    end
+  end
+
   event_counters counters (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .event_counts (event_counts),
+    .stall_events (stall_events),
     .clear        (counter_clear),
     .read_index   (read_index),
     .read_value   (read_value),

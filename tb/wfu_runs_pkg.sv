@@ -202,7 +202,7 @@ package wfu_runs_pkg;
     // Every counter against the model, with the block quiet
     task check_counters();
       bit [15:0] value;
-      for (int index = 0; index <= COUNT_FLAGS + 1; index++) begin
+      for (int index = 0; index <= COUNT_LAST + 1; index++) begin
         read_counter(index, value);
         model.check_counter(index, value);
       end
@@ -213,6 +213,14 @@ package wfu_runs_pkg;
       ring_write(ADDRESS_CLEAR, 16'h0001);
       ring_wait(20);
       model.clear_counts();
+    endtask
+
+    // A stall counter read while its port may still be stalling
+    task check_stall_counter(int index, output bit [15:0] value);
+      longint first;
+      first = model.stall_before[index - COUNT_INTAKE_STALLS];
+      read_counter(index, value);
+      model.check_stall_window(index, value, first, model.stall_seen[index - COUNT_INTAKE_STALLS]);
     endtask
 
     // --------------------------------------------------------------------------
@@ -1476,6 +1484,107 @@ package wfu_runs_pkg;
     endtask
 
     // --------------------------------------------------------------------------
+    // Stall counters
+    // --------------------------------------------------------------------------
+
+    // Warps held back until the intake stalls too, with direct quads alone so
+    // that no other counter moves while both ports stay stalled
+    task stall_both(int quads);
+      tile_record tile;
+      calm();
+      warp_ready_percent = 0;
+      warp_ready_follows = 0;
+      depth.single_percent = 0;
+      depth.empty_percent = 0;
+      depth.transit_target = 32;
+      depth.stamp_per_cycle = 2;
+      tile = new_tile();
+      for (int k = 0; k < quads; k++) void'(send(tile, fresh_position(tile), 0, DEPTH_PASS, k == quads - 1));
+      `WAIT_UNTIL(model.stall_streak >= 64, 4000, "both ports to stall")
+    endtask
+
+    // A clear meets stall cycles on both ports. Both counters lose the same
+    // cycles to it, so their difference afterwards is exact.
+    task stall_clear();
+      longint    low[2];
+      longint    high[2];
+      longint    counts[COUNTERS];
+      longint    start;
+      bit [15:0] intake;
+      bit [15:0] warp;
+      longint    difference;
+      phase("clear during a stall");
+      settle();
+      check_counters();
+      stall_both(160);
+      start = cycle;
+      low = model.stall_before;
+      foreach (counts[i]) counts[i] = model.count[i];
+      ring_write(ADDRESS_CLEAR, 16'h0001);
+      ring_wait(20);
+      high = model.stall_seen;
+      if (model.stall_streak < cycle - start + 1) model.fail("bench lost the stall on a port while the clear crossed");
+      foreach (counts[i]) begin
+        if (model.count[i] != counts[i]) model.fail($sformatf("bench saw event %0d while both ports were stalled", i));
+      end
+      model.clear_counts();
+      model.clear_stalls_between(low, high);
+
+      // snapshots while both counters still count
+      check_stall_counter(COUNT_INTAKE_STALLS, intake);
+      check_stall_counter(COUNT_WARP_STALLS, warp);
+      $display("clear during a stall: stall counters read %0d and %0d while counting", intake, warp);
+      wait_cycles(100);
+
+      // the warp bus frees first, the intake some cycles later
+      drain();
+      read_counter(COUNT_INTAKE_STALLS, intake);
+      model.check_counter(COUNT_INTAKE_STALLS, intake);
+      read_counter(COUNT_WARP_STALLS, warp);
+      model.check_counter(COUNT_WARP_STALLS, warp);
+      difference = (model.stall_seen[1] - low[1]) - (model.stall_seen[0] - low[0]);
+      if (longint'(warp) - longint'(intake) != difference)
+        model.fail($sformatf("stall counters read %0d and %0d after a clear during a stall, %0d apart, expected %0d apart",
+                             intake, warp, longint'(warp) - longint'(intake), difference));
+      $display("clear during a stall: stall counters read %0d and %0d once free", intake, warp);
+      clear_counters();
+      check_counters();
+    endtask
+
+    // Stall cycles counted on each port since the last clear, the smaller of the two
+    function longint stalls_since_clear();
+      longint intake;
+      longint warp;
+      intake = model.stall_seen[0] - model.stall_base_low[0];
+      warp = model.stall_seen[1] - model.stall_base_low[1];
+      return (intake < warp) ? intake : warp;
+    endfunction
+
+    // Both stall counters run to their limit and stay there
+    task stall_limit();
+      bit [15:0] value;
+      phase("stall counters to their limit");
+      clear_counters();
+      stall_both(160);
+      `WAIT_UNTIL(stalls_since_clear() >= COUNT_LIMIT / 2, COUNT_LIMIT, "half the counter range")
+      check_stall_counter(COUNT_INTAKE_STALLS, value);
+      $display("stall counters at half range: intake reads %0d", value);
+      check_stall_counter(COUNT_WARP_STALLS, value);
+      $display("stall counters at half range: warp bus reads %0d", value);
+      `WAIT_UNTIL(stalls_since_clear() >= COUNT_LIMIT + 40, COUNT_LIMIT, "the counter limit")
+      for (int round = 0; round < 2; round++) begin
+        check_stall_counter(COUNT_INTAKE_STALLS, value);
+        check_stall_counter(COUNT_WARP_STALLS, value);
+        wait_cycles(300);
+      end
+      drain();
+      for (int index = COUNT_LAST + 1; index < 16; index++) begin
+        read_counter(index, value);
+        model.check_counter(index, value);
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
     // Neighbours changing habits while traffic runs
     // --------------------------------------------------------------------------
 
@@ -1978,6 +2087,8 @@ package wfu_runs_pkg;
       drain();
       traffic_with_chaos(400, 8, 1);
       drain();
+      stall_clear();
+      stall_limit();
     endtask
 
     task test_random();

@@ -261,6 +261,7 @@ module wfu_tb;
     end
 
     drive_inputs();
+    bench.model.stall(bench.offering && ready === 1'b0, warp_offer === 1'b1 && !warp_ready_now);
     if (accepted) bench.offering = 0;
     bench.model.settle(bench.depth.idle() && warp_willing);
   endtask
@@ -440,6 +441,7 @@ module wfu_tb;
     $display("test %s seed %0d: %0d cycles, %0d quads, %0d re-tests, %0d warps, %0d core resets",
              test_name, seed, bench.cycle, bench.quads_accepted, bench.requests_issued, bench.warps_taken,
              bench.core_resets);
+    $display("stall cycles: %0d at the intake, %0d on the warp bus", bench.model.stall_seen[0], bench.model.stall_seen[1]);
     if (bench.model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", bench.model.errors);
     $finish;
