@@ -32,7 +32,7 @@ PARAMETERS     := $(if $(OPEN_WARPS),OPEN_WARPS=$(OPEN_WARPS))
 SDC_FUNC       := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT      := constraints/$(DESIGN)_shift.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_900mhz.toml
 
 # Scan ports that the layout stitches
 SCAN_ENABLE    := scan_en
@@ -138,7 +138,7 @@ $(SYNTH_NETLIST): $(SYNTH_RUN)/done
 LAYOUT_DIR     := $(BUILD)
 NETLIST        := $(SYNTH_NETLIST)
 RTL_DIR        := rtl
-LIMITS         := signoff/$(DESIGN).limits.toml
+LIMITS         := signoff/$(DESIGN)_900mhz.limits.toml
 
 -include flow/flow.mk
 
@@ -187,82 +187,6 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR).sha256
 	touch $@
 
 # --------------------------------------------------------------------------
-# Release 1.2: stall counters as an ECO on the 1.1 layout
-# --------------------------------------------------------------------------
-
-# The patched copy of the RTL, the bench and the reference model, the
-# synthesis of the patched RTL as the ECO's reference, and the ECO stages
-# on the rebuilt 1.1 database (flow/eco.mk)
-ECO_BUILD      := build/$(DESIGN)_eco
-ECO_SRC        := $(ECO_BUILD)/src
-ECO_PATCHES    := eco/rtl.patch $(wildcard eco/bench.patch)
-ECO_COPY_FILES := $(wildcard rtl/*.sv tb/*.sv model/*.sv)
-ECO_CONFIG     := signoff/$(DESIGN)_eco.toml
-ECO_RTL         = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-
-.PHONY: eco-copy
-eco-copy: $(ECO_SRC)/applied
-
-$(ECO_SRC)/inputs.sha256: FORCE
-	@$(call stamp,$(ECO_COPY_FILES) $(ECO_PATCHES) eco/design.json,)
-
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
-	mkdir -p $(ECO_SRC)
-	cp -R rtl tb model $(ECO_SRC)/
-	for patch_file in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch --reject-file=- < $$patch_file \
-	    || { echo "$$patch_file does not apply"; exit 1; }; \
-	done
-	$(call unchanged,$<)
-	touch $@
-
-ECO_SYNTH_DIR  := $(ECO_BUILD)/synth
-ECO_SYNTH_RUN  := $(ECO_SYNTH_DIR)/run
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN)_synth.v
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# The patched RTL synthesized whole with the settings of 1.1
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/applied $(MACRO_LIST) FORCE
-	@$(call stamp,eco/design.json $(ECO_RTL) $(SDC_FUNC) $(MACRO_LIST) tools/tools.mk tools/synth.tcl,\
-	  $(PARAMETERS) $(SLOW_LIBS) $(PLATFORM_DONT_USE) $(THREADS) $(SYNTH_VERSION))
-
-$(ECO_SYNTH_RUN)/done: $(ECO_SYNTH_DIR)/inputs.sha256
-	mkdir -p $(@D)
-	$(call synthesize,$(ECO_SYNTH_RUN),$(ECO_RTL))
-	$(call unchanged,$<)
-	cat $(ECO_SYNTH_RUN)/$(DESIGN).cells.txt
-	touch $@
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_RUN)/done
-	@cmp -s $(ECO_SYNTH_RUN)/$(DESIGN)_synth.v $@ || cp $(ECO_SYNTH_RUN)/$(DESIGN)_synth.v $@
-
-# The ECO logic alone, synthesized with the same settings and placed into
-# the 1.1 layout by the ECO stage
-ECO_LOGIC_DIR  := $(ECO_BUILD)/patch_logic
-ECO_LOGIC_RTL  := eco/patch_logic.sv rtl/clock_gate.sv
-ECO_LOGIC_NETLIST := $(ECO_LOGIC_DIR)/patch_logic_synth.v
-
-$(ECO_LOGIC_DIR)/inputs.sha256: $(MACRO_LIST) FORCE
-	@$(call stamp,$(ECO_LOGIC_RTL) eco/patch_logic.sdc $(MACRO_LIST) tools/tools.mk tools/synth.tcl,\
-	  $(SLOW_LIBS) $(PLATFORM_DONT_USE) $(THREADS) $(SYNTH_VERSION))
-
-$(ECO_LOGIC_DIR)/run/done: RESETS := rst_n
-$(ECO_LOGIC_DIR)/run/done: $(ECO_LOGIC_DIR)/inputs.sha256
-	mkdir -p $(@D)
-	$(call synthesize,$(ECO_LOGIC_DIR)/run,$(ECO_LOGIC_RTL),patch_logic,eco/patch_logic.sdc)
-	$(call unchanged,$<)
-	cat $(ECO_LOGIC_DIR)/run/patch_logic.cells.txt
-	touch $@
-
-$(ECO_LOGIC_NETLIST): $(ECO_LOGIC_DIR)/run/done
-	@cmp -s $(ECO_LOGIC_DIR)/run/patch_logic_synth.v $@ || cp $(ECO_LOGIC_DIR)/run/patch_logic_synth.v $@
-
--include flow/eco.mk
-
-# --------------------------------------------------------------------------
 # Protocol models
 # --------------------------------------------------------------------------
 
@@ -286,11 +210,11 @@ check-selftest: $(SYNTH_NETLIST) $(MACRO_LIST)
 	  echo "check-selftest: the check passed a netlist that holds the withdrawn macro"; exit 1; \
 	fi && echo "check-selftest: the check failed on the bad netlist, as it must"
 
-# The withdrawn-macro, floorplan, clock tree, timing model, equivalence and
-# ECO base checks, each on a bad copy of its input and one after another,
-# also under -j. Outside continuous integration and sign-off.
+# The withdrawn-macro, floorplan, clock tree, timing model, equivalence,
+# pin table and port change checks, each on a bad copy of its input and one
+# after another, also under -j. Outside continuous integration and sign-off.
 SELFTESTS := check-selftest selftest-floorplan selftest-clock-tree selftest-timing-model selftest-equivalence \
-             selftest-eco-base
+             selftest-pins selftest-port-changes
 
 .PHONY: selftest
 selftest:
@@ -304,18 +228,11 @@ selftest:
 # Continuous integration
 # --------------------------------------------------------------------------
 
-.PHONY: ci ci-function ci-function-1.1 ci-function-eco ci-layout
+.PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
 
-# The function checks of both configurations: 1.1 on the frozen RTL and
-# bench, 1.2 on the patched copy
-ci-function: ci-function-1.1 ci-function-eco
-
-ci-function-1.1:
+ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-
-ci-function-eco: eco-copy
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The withdrawn-macro check runs last, once the layout has written its views
 ci-layout: check-place equivalence layout-check ci-early
@@ -336,12 +253,11 @@ all: macros synth layout-views
 # every own check. Each step runs even when an earlier one failed, writes
 # its log and prints one result line. The target fails at the end if any
 # step failed or could not run. SIGNOFF_FLAGS takes --record or --release.
-# make signoff signs off release 1.2, the ECO on the rebuilt 1.1 layout;
-# make signoff-1.1 signs off the 1.1 layout alone.
 SIGNOFF_CORES   ?= 12
 SIGNOFF_FLAGS   ?=
 SIGNOFF_LOGS     = $(BUILD)/checks/signoff
 SIGNOFF_SUMMARY  = $(SIGNOFF_LOGS)/summary.txt
+SIGNOFF_NAME    := $(DESIGN)_900mhz
 
 # $(call signoff_step,NAME,COMMAND)
 define signoff_step
@@ -351,29 +267,12 @@ define signoff_step
 	printf '%-18s %-4s %6d s  %s\n' '$(1)' $$result $$(( $$(date +%s) - start )) $$log | tee -a $(SIGNOFF_SUMMARY)
 endef
 
-# $(call signoff_start,WHAT)
-define signoff_start
+.PHONY: signoff
+signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "sign-off of $(1) at $$(git rev-parse HEAD 2>/dev/null || echo 'an unknown commit'), $(THREADS) layout threads, $(SIGNOFF_CORES) sign-off cores" \
+	@echo "sign-off of release 2.0 at $$(git rev-parse HEAD 2>/dev/null || echo 'an unknown commit'), $(THREADS) layout threads, $(SIGNOFF_CORES) sign-off cores" \
 	  | tee $(SIGNOFF_SUMMARY)
-endef
-
-# $(call signoff_verdict,NAME)
-define signoff_verdict
-	@grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/sign-off.log | tail -n 1 | tee -a $(SIGNOFF_SUMMARY) \
-	  || echo "sign-off: no verdict line" | tee -a $(SIGNOFF_SUMMARY)
-	@if grep -qE '^[a-z0-9.-]+ +FAIL ' $(SIGNOFF_SUMMARY); then \
-	  echo "make signoff: FAIL"; exit 1; \
-	fi; \
-	grep -qE '^SIGNOFF PASS $(1):' $(SIGNOFF_SUMMARY) || { echo "make signoff: FAIL, no SIGNOFF PASS"; exit 1; }; \
-	echo "make signoff: PASS"
-endef
-
-.PHONY: signoff signoff-1.1
-
-signoff-1.1:
-	$(call signoff_start,release 1.1)
 	$(call signoff_step,build,$(MAKE) all)
 	$(call signoff_step,equivalence,$(MAKE) equivalence EQUIV_STAGE=final EQUIV_NETLIST=$(FINAL_NETLIST))
 	$(call signoff_step,withdrawn-macro,$(MAKE) check-macro)
@@ -382,27 +281,17 @@ signoff-1.1:
 	$(call signoff_step,scan-shift,$(MAKE) check-scan)
 	$(call signoff_step,reset-x,$(MAKE) check-reset-x)
 	$(call signoff_step,timing-model,$(MAKE) check-timing-model)
+	$(call signoff_step,hold-buffers,$(MAKE) layout-hold-report)
+	$(call signoff_step,pin-order,$(MAKE) check-east-edge-pins)
+	$(call signoff_step,pins,$(MAKE) check-pins)
 	$(call signoff_step,sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
-	$(call signoff_verdict,$(DESIGN))
-
-# The 1.1 layout is rebuilt and shown equal to release 1.1's by the ECO's
-# base check, so its own sign-off need not run again.
-signoff: SIGNOFF_LOGS = $(ECO_BUILD)/checks/signoff
-signoff:
-	$(call signoff_start,release 1.2)
-	$(call signoff_step,build,$(MAKE) all)
-	$(call signoff_step,eco,$(MAKE) eco-copy eco-all)
-	$(call signoff_step,equivalence,$(MAKE) eco-equivalence)
-	$(call signoff_step,withdrawn-macro,$(MAKE) check-macro)
-	$(call signoff_step,floorplan-scan,$(MAKE) eco-layout-check)
-	$(call signoff_step,clock-tree,$(MAKE) eco-clock-check)
-	$(call signoff_step,scan-shift,$(MAKE) eco-check-scan)
-	$(call signoff_step,reset-x,$(MAKE) eco-check-reset-x)
-	$(call signoff_step,timing-model,$(MAKE) eco-timing-model)
-	$(call signoff_step,hold-buffers,$(MAKE) eco-hold-report)
-	$(call signoff_step,pin-order,$(MAKE) eco-pins)
-	$(call signoff_step,sign-off,$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))
-	$(call signoff_verdict,$(DESIGN)_eco)
+	@grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/sign-off.log | tail -n 1 | tee -a $(SIGNOFF_SUMMARY) \
+	  || echo "sign-off: no verdict line" | tee -a $(SIGNOFF_SUMMARY)
+	@if grep -qE '^[a-z0-9.-]+ +FAIL ' $(SIGNOFF_SUMMARY); then \
+	  echo "make signoff: FAIL"; exit 1; \
+	fi; \
+	grep -qE '^SIGNOFF PASS $(SIGNOFF_NAME):' $(SIGNOFF_SUMMARY) || { echo "make signoff: FAIL, no SIGNOFF PASS"; exit 1; }; \
+	echo "make signoff: PASS"
 
 .PHONY: clean
 clean:

@@ -6,7 +6,7 @@
 # Clocks
 # --------------------------------------------------------------------------
 
-create_clock -name clk      -period 1250  [get_ports clk]
+create_clock -name clk      -period 1111  [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -69,7 +69,7 @@ set_output_delay {*}$core -max 450 $warp_outputs
 set_output_delay {*}$core -min 0   $warp_outputs
 
 # Core reset is asserted without a clock, so it is bounded to one core cycle
-set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_false_path -hold                      -from [get_ports rst_n]
 
 # --------------------------------------------------------------------------
@@ -94,12 +94,12 @@ set_false_path -hold                       -from [get_ports ring_rst_n]
 
 # Held words and handshake bits of ring_sync reach the core side within one
 # core cycle, ahead of the synchronized request that qualifies them
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold                      -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Held words and handshake bits of ring_sync reach the ring side within one
 # core cycle, well ahead of the synchronized request on the slower clock
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold                      -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # --------------------------------------------------------------------------
@@ -108,7 +108,7 @@ set_false_path -hold                      -from [get_clocks clk] -to [get_clocks
 
 # Scan ports carry nothing here, since scan_en holds every chain in capture.
 # They are bounded like asynchronous ports, so that no path goes untimed
-set_max_delay -ignore_clock_latency 1250 -from [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {scan_in[*]}]
 set_false_path -hold                      -from [get_ports {scan_in[*]}]
-set_max_delay -ignore_clock_latency 1250 -to   [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency 1111 -to   [get_ports {scan_out[*]}]
 set_false_path -hold                      -to   [get_ports {scan_out[*]}]

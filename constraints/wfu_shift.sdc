@@ -98,7 +98,7 @@ set_false_path -hold                       -from [get_ports ring_rst_n]
 
 # Held words and handshake bits of ring_sync keep their functional bound of
 # one core cycle, ahead of the synchronized request that qualifies them
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold                      -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold                      -from [get_clocks clk] -to [get_clocks ring_clk]

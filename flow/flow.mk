@@ -10,7 +10,7 @@ MACRO_LIST   ?= build/wfu/macros/macro_list.txt
 SDC_FUNC     ?= constraints/wfu_func.sdc
 SDC_SHIFT    ?= constraints/wfu_shift.sdc
 RTL_DIR      ?= rtl
-LIMITS       ?= signoff/wfu.limits.toml
+LIMITS       ?= signoff/wfu_900mhz.limits.toml
 OPENROAD     ?= openroad
 
 export THREADS PLATFORM_DIR LAYOUT_DIR NETLIST MACRO_LIST SDC_FUNC SDC_SHIFT RTL_DIR LIMITS
@@ -192,6 +192,19 @@ VIEWS := $(VIEW_DIR)/wfu.gds $(VIEW_DIR)/wfu.lef $(VIEW_DIR)/wfu.v $(VIEW_DIR)/m
 # rule is its generator.
 doc/east_edge_pins.rst: flow/views_pins.tcl $(LAYOUT_DIR)/13_eco.odb doc/interface.rst
 	$(call run_script,views_pins,views_pins,)
+
+# The east-edge pin table of the final layout must equal the committed one
+PINS_CHECK_DOC := $(LAYOUT_DIR)/checks/east_edge_pins.rst
+
+.PHONY: check-east-edge-pins
+check-east-edge-pins: flow/views_pins.tcl $(LAYOUT_DIR)/13_eco.odb doc/interface.rst
+	@mkdir -p $(dir $(PINS_CHECK_DOC))
+	$(call run_script,views_pins,views_pins_check,PINS_DOC=$(PINS_CHECK_DOC))
+	@if cmp doc/east_edge_pins.rst $(PINS_CHECK_DOC); then \
+	  echo "check-east-edge-pins: PASS, the east-edge pin table is unchanged"; \
+	else \
+	  echo "check-east-edge-pins: FAIL, $(PINS_CHECK_DOC) differs from doc/east_edge_pins.rst"; exit 1; \
+	fi
 
 # The timing model tables of the integration notes, read from the models
 # at 20 ps of slew and 4 fF, to paste. The port groups come from the slow

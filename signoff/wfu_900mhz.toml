@@ -1,41 +1,19 @@
 # ==========================================================================
-# wfu_eco.toml: sign-off of release 1.2, the stall counter ECO
+# wfu_900mhz.toml: sign-off of the 900 MHz speed grade
 # ==========================================================================
 
-include = "signoff/wfu.limits.toml"
-name    = "wfu_eco"
-design  = "eco/design.json"
+include = "signoff/wfu_900mhz.limits.toml"
+name    = "wfu_900mhz"
+design  = "design.json"
 
 # each mode's constraint audit at the slow corner takes about an hour on
 # this block (runs/07), past three times the time-out
 patience = 6
 
 [files]
-synth = "build/wfu_eco/synth/wfu_synth.v"
-def   = "build/wfu_eco/final/wfu_final.def"
-gds   = "build/wfu_eco/final/wfu_final.gds"
-
-# --------------------------------------------------------------------------
-# Frozen 1.1 layout
-# --------------------------------------------------------------------------
-
-[frozen]
-start  = "build/wfu/final/wfu_final.def"
-keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["counters.stall_counter*", "stall_events*"]
-reason = "the stall counters' 34 registers join existing leaves of the core tree, and each counter's new clock gate hangs on a free net of it"
-
-[[goal]]
-figure = "cells_added"
-max    = 1000
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
+synth = "build/wfu/synth/wfu_synth.v"
+def   = "build/wfu/final/wfu_final.def"
+gds   = "build/wfu/final/wfu_final.gds"
 
 # --------------------------------------------------------------------------
 # Modes

@@ -1,106 +1,0 @@
-# ==========================================================================
-# wfu.toml: sign-off configuration of the warp formation unit
-# ==========================================================================
-
-include = "signoff/wfu.limits.toml"
-design  = "design.json"
-
-# each mode's constraint audit at the slow corner takes about an hour on
-# this block (runs/07), past three times the time-out
-patience = 6
-
-[files]
-synth = "build/wfu/synth/wfu_synth.v"
-def   = "build/wfu/final/wfu_final.def"
-gds   = "build/wfu/final/wfu_final.gds"
-
-# --------------------------------------------------------------------------
-# Modes
-# --------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/wfu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/wfu_shift.sdc"]
-
-# Functional ports carry nothing in shift mode, where every register loads
-# its scan input. They keep half a shift cycle against the core clock, as
-# the scan ports do, so that every path in the mode stays timed.
-[[timing.port]]
-name = "rast_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "dep_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "warp_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-# --------------------------------------------------------------------------
-# Macros
-# --------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/fakeram_256x64_model.sv"]
-
-# --------------------------------------------------------------------------
-# Scan
-# --------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flops are swapped for scan flops and stitched into chains after the floorplan"
-
-# --------------------------------------------------------------------------
-# Structure
-# --------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["warp_data"]
-reason = "bits 71 to 52 of each lane are reserved and driven low"
-
-[[allow]]
-what   = "unread_input"
-names  = ["rast_data"]
-reason = "the stale check compares only bits 11 to 8 of each quad's sequence number, because stale bounds are kept in blocks of 256"
-
-# --------------------------------------------------------------------------
-# Clock-domain crossings
-# --------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["crossing.config_request", "crossing.config_acknowledge", "crossing.snapshot_request", "crossing.snapshot_acknowledge"]
-reason = "four-phase handshake levels, each through a two-flop sync_cell"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["crossing.config_flush_interval", "crossing.config_clear", "crossing.config_stale", "crossing.snapshot_value", "node.snap_select"]
-reason = "held words captured behind an enable or clock gate that a synchronized request or acknowledge opens"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "each reset pin is ANDed with its reset_sync output, so assertion reaches the synchronous resets and the three handshake outputs at once, and release comes only through reset_sync's two flops"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test_mode passes the reset pins around their synchronizers"
