@@ -51,24 +51,32 @@ module wfu
   // Resets and test control
   // --------------------------------------------------------------------------
 
-  logic core_rst_n;
-  logic ring_reset_n;
+  logic       core_rst_n;
+  logic [2:0] pin_rst_n;
+  logic       ring_reset_n;
   logic test_enable;
 
   assign test_enable = scan_en | test_mode;
 
-  reset_sync core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+  // The transfer outputs take their own copies of the core reset, one for
+  // each pin group, so that their release does not run through the tree
+  // that resets the core's registers.
+  reset_sync #(
+    .COPIES (3)
+  ) core_reset (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n),
+    .rst_n_copy (pin_rst_n)
   );
 
   reset_sync ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_reset_n)
+    .clk        (ring_clk),
+    .rst_n_in   (ring_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (ring_reset_n),
+    .rst_n_copy ()
   );
 
   // chains are stitched after synthesis
@@ -338,9 +346,9 @@ module wfu
 
   // The reset pin closes the handshakes at once, so that no transfer
   // completes on the edge at which reset is asserted.
-  assign rast_ready       = intake_ready & core_rst_n;
-  assign dep_retest_valid = retest_valid & core_rst_n;
-  assign warp_valid       = packer_valid & core_rst_n;
+  assign rast_ready       = intake_ready & pin_rst_n[0];
+  assign dep_retest_valid = retest_valid & pin_rst_n[1];
+  assign warp_valid       = packer_valid & pin_rst_n[2];
 
   // --------------------------------------------------------------------------
   // Events
