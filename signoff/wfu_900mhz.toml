@@ -16,6 +16,18 @@ def   = "build/wfu/final/wfu_final.def"
 gds   = "build/wfu/final/wfu_final.gds"
 
 # --------------------------------------------------------------------------
+# Drop-in for release 1.2
+# --------------------------------------------------------------------------
+
+# The start layout is written by the build from the committed pin table
+# of release 1.2 (rows, macros, pins and M9 straps, no wiring). The supply
+# pins and straps are held by the project's pin check.
+[frozen]
+start  = "build/wfu/pins/pins_1.2.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "release 2.0 is a drop-in for release 1.2: the same outline, signal pins and pin order"
+
+# --------------------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------------------
 
