@@ -1,5 +1,5 @@
 # ==========================================================================
-# 1_floorplan.tcl: outline sized from macros and scan flops
+# 1_floorplan.tcl: fixed outline, macro row fit
 # ==========================================================================
 
 source flow/kit.tcl
@@ -92,6 +92,18 @@ foreach pass {1 2} {
 }
 
 puts [format "taps            %.1f um2 estimated" $tap_estimate]
+puts [format "sized core      %.3f x %.3f um, %d rows of %d sites" $core_width $core_height $row_count $site_count]
+
+# The outline was fixed at the RTL freeze of release 1.0 by the sizing
+# above, and every later release keeps it, so that the block stays a
+# drop-in with its pins and straps in place. The sizing of this netlist is
+# only reported.
+set row_count    544
+set site_count   4352
+set core_height  [expr {$row_count * $row_height}]
+set core_width   [expr {$site_count * $site_width}]
+set taps_per_row [expr {int(ceil($core_width / (2 * $tap_distance))) + 2}]
+set tap_estimate [expr {$row_count * $taps_per_row * $tap_area}]
 puts [format "core            %.3f x %.3f um, %d rows of %d sites, %.2f%% used" $core_width $core_height \
   $row_count $site_count [expr {100.0 * ($macro_area + $cell_area + $tap_estimate) / $core_width / $core_height}]]
 
