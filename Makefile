@@ -55,6 +55,12 @@ CELL_LEFS      := $(call platform_key,SC_LEF) $(call platform_key,ADDITIONAL_LEF
 CELL_GDS       := $(call platform_key,GDS_FILES)
 PLATFORM_DONT_USE := $(call platform_key,DONT_USE_CELLS)
 
+# LVT is the main flavour and SLVT serves the critical paths. RVT cells
+# give only hold buffers, which pad more delay a cell (flow/kit.tcl).
+VT_DONT_USE    ?= *_ASAP7_75t_R
+DONT_USE       := $(PLATFORM_DONT_USE) $(VT_DONT_USE)
+export VT_DONT_USE
+
 # --------------------------------------------------------------------------
 # Content stamps
 # --------------------------------------------------------------------------
@@ -113,7 +119,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: $(MACRO_LIST) FORCE
 	@$(call stamp,design.json $(RTL) $(SDC_FUNC) $(MACRO_LIST) tools/tools.mk tools/synth.tcl,\
-	  $(PARAMETERS) $(SLOW_LIBS) $(PLATFORM_DONT_USE) $(THREADS) $(SYNTH_VERSION))
+	  $(PARAMETERS) $(SLOW_LIBS) $(DONT_USE) $(THREADS) $(SYNTH_VERSION))
 
 $(SYNTH_RUN)/done: $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(@D)
@@ -141,6 +147,14 @@ RTL_DIR        := rtl
 LIMITS         := signoff/$(DESIGN)_900mhz.limits.toml
 
 -include flow/flow.mk
+
+# Pin table of release 1.2, the start layout of the sign-off's frozen
+# items and the pin check: pin-table, check-pins, selftest-pins
+include flow/pins.mk
+
+# Timing model changes against an earlier release: port-changes,
+# selftest-port-changes
+include flow/port_changes.mk
 
 PLACED_DEF     ?= $(LAYOUT_DIR)/6_global_place.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/6_global_place.v
@@ -211,10 +225,10 @@ check-selftest: $(SYNTH_NETLIST) $(MACRO_LIST)
 	fi && echo "check-selftest: the check failed on the bad netlist, as it must"
 
 # The withdrawn-macro, floorplan, clock tree, timing model, equivalence,
-# pin table and port change checks, each on a bad copy of its input and one
+# hold-buffer, pin table and port change checks, each on a bad copy of its input and one
 # after another, also under -j. Outside continuous integration and sign-off.
 SELFTESTS := check-selftest selftest-floorplan selftest-clock-tree selftest-timing-model selftest-equivalence \
-             selftest-pins selftest-port-changes
+             selftest-hold-buffers selftest-pins selftest-port-changes
 
 .PHONY: selftest
 selftest:
@@ -247,7 +261,7 @@ ci-early: $(PLACED_DEF)
 # --------------------------------------------------------------------------
 
 .PHONY: all
-all: macros synth layout-views
+all: macros synth layout-views $(PIN_START_DEF)
 
 # Every level from a clean checkout to GDS, then the sign-off command and
 # every own check. Each step runs even when an earlier one failed, writes

@@ -34,7 +34,7 @@ set hold_margin  10
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 check_slvt_share
 detailed_placement
 check_placement

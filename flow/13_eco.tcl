@@ -52,7 +52,7 @@ global_route -start_incremental
 
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 
 # Scan enable and test mode are held constant in both modes, so the timer
 # carries no slew along their nets and repair passes them by, while the

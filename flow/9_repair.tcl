@@ -37,7 +37,7 @@ repair_timing -setup -setup_margin $setup_margin
 # timing with extracted wires.
 set hold_margin 10
 
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_hold -hold_margin $hold_margin -max_buffer_percent 10
 check_slvt_share
 
 # --------------------------------------------------------------------------

@@ -76,6 +76,9 @@ proc read_libraries {{corners slow}} {
     }
   }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+  if {[info exists ::env(VT_DONT_USE)] && $::env(VT_DONT_USE) ne ""} {
+    set_dont_use $::env(VT_DONT_USE)
+  }
 }
 
 # --------------------------------------------------------------------------
@@ -139,6 +142,34 @@ proc extract_routed {args} {
     error "no via resistance in $::platform_dir/setRC.tcl"
   }
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$args
+}
+
+# --------------------------------------------------------------------------
+# Hold repair
+# --------------------------------------------------------------------------
+
+# Hold buffers may take the buffers and the kit's delay cells (HB, which
+# the platform bars with every *xp* cell) of a threshold voltage that logic
+# may not use. A slower cell pads more delay, so the scan links and macro
+# inputs need fewer of them.
+proc repair_hold {args} {
+  set buffers {}
+  if {[info exists ::env(VT_DONT_USE)]} {
+    foreach pattern $::env(VT_DONT_USE) {
+      foreach cell [get_lib_cells -quiet $pattern] {
+        if {[regexp {^(BUFx|HB[0-9]xp)} [get_name $cell]]} {
+          lappend buffers $cell
+        }
+      }
+    }
+  }
+  if {[llength $buffers] > 0} {
+    unset_dont_use $buffers
+  }
+  repair_timing -hold {*}$args
+  if {[llength $buffers] > 0} {
+    set_dont_use $buffers
+  }
 }
 
 # --------------------------------------------------------------------------
