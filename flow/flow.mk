@@ -323,7 +323,7 @@ define make_case
 	@tail -n 1 $(2)/case.log
 endef
 
-.PHONY: selftest-floorplan selftest-clock-tree selftest-timing-model
+.PHONY: selftest-floorplan selftest-clock-tree selftest-timing-model selftest-hold-buffers
 
 # One warp pin moved to the west edge of the placed database
 FLOORPLAN_CASE := $(SELFTEST_DIR)/floorplan
@@ -365,3 +365,14 @@ selftest-timing-model: flow/views_check.tcl $(LAYOUT_DIR)/13_eco.odb $(VIEW_DIR)
 	  CHECK_SIDE=model CHECK_DIR=$(TIMING_CASE) VIEW_LIB=$(TIMING_CASE)/wfu_slow.lib $(PNR) flow/views_check.tcl,\
 	  $(TIMING_CASE)/check.log,\
 	  grep -E '^$(firstword $(subst _, ,$(SELFTEST_ARC))) +output .* FAIL$$' $(TIMING_CASE)/check.log)
+
+# The hold-buffer count of the final layout against a limit of 100
+HOLD_CASE := $(SELFTEST_DIR)/hold_buffers
+
+selftest-hold-buffers: $(HOLD_DIR)/13_eco.odb
+	@rm -rf $(HOLD_CASE)
+	@mkdir -p $(HOLD_CASE)
+	$(call expect_failure,$@,\
+	  HOLD_DIR=$(HOLD_DIR) HOLD_LIMIT=100 $(PNR) flow/checks/hold_buffers.tcl,\
+	  $(HOLD_CASE)/check.log,\
+	  grep -E '^hold-buffers: FAIL, [0-9]+ hold buffers, limit 100$$' $(HOLD_CASE)/check.log)

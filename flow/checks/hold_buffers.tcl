@@ -462,3 +462,19 @@ foreach {pin scene} $reports {
 }
 
 puts [format "worst hold slack %.1f ps over all scenes" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# --------------------------------------------------------------------------
+# Limit
+# --------------------------------------------------------------------------
+
+# The self-test lowers the limit below the layout's count
+set hold_buffer_limit 3000
+if {[info exists ::env(HOLD_LIMIT)]} {
+  set hold_buffer_limit $::env(HOLD_LIMIT)
+}
+if {$total <= $hold_buffer_limit} {
+  puts "hold-buffers: PASS, $total hold buffers, limit $hold_buffer_limit"
+} else {
+  puts "hold-buffers: FAIL, $total hold buffers, limit $hold_buffer_limit"
+  exit 1
+}
