@@ -299,3 +299,94 @@ The table below gives each failing case in the format of section 1.
        once on a base whose final DEF gained one comment line
        (``make selftest-eco-base``), and passed on the rebuilt base in
        runs 18 and 19
+
+4. Release 2.0
+==============
+
+The plan of release 2.0, a new implementation of the block at 900 MHz that is
+a drop-in for release 1.2, was reviewed in the same way against the
+requirements and the whole plan, with its budgets recomputed at 1.111 ns. The
+internal, port and macro read budgets hold. Rows S1 to S4 of this section are
+the faults shown, and they are distinct from rows S1 to S5 of section 1. Their
+fixes are part of WFU Block Specification, section 14. The ring clock domain,
+scan shift timing, insertion delay and skew at the shorter period, the SLVT
+share and the hold-buffer bound were also worked through and showed no fault.
+The east-edge pin order, which release 2.0 keeps, still awaits the shader-core
+owner's acceptance and is not counted as a fault. The table below gives each
+failing case in the format of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The path from ``core_reset.stage_one`` to ``rast_ready`` has
+       +143.6 ps at 1.25 ns, so about +4.6 ps at 1.111 ns, which lies within
+       the arrival spread by which a new clock tree can move the
+       synchronizer. The gate already sits beside the pins, so moving it
+       gains little. Moving the reset term ahead of the flop keeps
+       ``rast_ready`` high through the next edge after ``rst_n`` falls
+       between edges, and the rasterizer completes a beat into logic in
+       reset. ``warp_valid`` and ``dep_retest_valid`` fail in the same way.
+     - high
+     - The gate stays after the flop. The release path is fixed at its
+       cause, which the trial traced to the reset tree of the core's
+       registers that the path ran through (WFU Layout Runs, run 20): each
+       pin group gets its own copy of the synchronizer's last stage and its
+       own gate beside its pins, with the same cycle behaviour. No
+       multicycle path is used.
+     - ``core_reset`` of the unchanged testbench on RTL and netlist,
+       four-state reset check (``make check-reset-x``) on the final netlist,
+       output setup figures of the three ports in the recording sign-off of
+       release 2.0 (WFU Layout Runs, run 22)
+   * - S2
+     - Splitting replay eligibility and issue into two registers lets head B
+       at a position be checked against an in-flight table that does not yet
+       hold head A at that position. B is then re-tested while A is out and
+       can pass ahead of it in warp order. The new comparison would need the
+       pipeline model run again and new testbench runs, and the testbench of
+       release 1.2 is kept unchanged.
+     - high
+     - Every loop of the scoreboard, replay unit and packer and every port's
+       cycle behaviour keeps its 1.2 cycle count. Paths are closed within the
+       cycle by restructuring, register duplication, threshold voltage and
+       placement, and no stage is added to the replay path.
+     - the unchanged testbench passing on RTL and netlist with the figures
+       of 1.2 (2.0 and 1.0 quads a cycle, replay latency at most 5 cycles),
+       in the sign-off checks ``bench`` and ``gatesim``, and ``bench``,
+       ``coverage`` and ``mutants`` in continuous integration
+       (``make ci-function``)
+   * - S3
+     - Full access rate at 900 MHz is 12.5% more accesses per second, so
+       each macro takes 3.375 mW and the eight in the south row take 27 mW,
+       against the 24 mW of an analysis at 3 mW a macro. The plan's
+       acceptance covered the signal pins and the outline, but not the M9
+       straps, which are the block's supply pins.
+     - medium
+     - The limits of the 900 MHz grade hold 3.375 mW a macro. IR drop is
+       analysed on the placed design before routing, and any grid change
+       stays below M9. The pin table of release 1.2 includes the M9 straps.
+     - IR check of sign-off with the macro power of the locked limits, IR
+       drop on the placed trial (WFU Layout Runs, run 20), pin check
+       (``make check-pins``) against ``tests/cases/pin_table_1.2.txt``
+       with the M9 straps
+   * - S4
+     - Once the testbench of release 1.2 (the 1.1 testbench with its 1.2
+       patch) is in the lock, the 1.2 commit fails the lock check, so the
+       0.8 GHz grade cannot pass sign-off again beside the lock of release
+       2.0. The lock holds one testbench for the work in
+       hand, so this cannot be avoided.
+     - medium
+     - The 0.8 GHz configuration and the ECO flow of release 1.2 leave the
+       main line when the 1.2 patches are folded into its sources, and are
+       kept in commit ``69eb314``, so that no configuration on the main
+       line signs off a layout that nobody builds. The 0.8 GHz grade is built and signed off from that commit
+       under the lock of its time, and later work on it gets a lock of its
+       own.
+     - the README's release sections and continuous integration on the
+       main line

@@ -20,7 +20,8 @@ the block's registers and event counters.
 The block is one flat level on ASAP7 with eight single-port SRAM macros
 (``fakeram_256x64``) and about 90,000 standard cells. The plan assumed about
 50,000 cells, but the scoreboard alone takes about 45,000 (section 9.1). The
-core clock ``clk`` runs at 0.8 GHz and the ring clock ``ring_clk`` at 100 MHz,
+core clock ``clk`` runs at 0.8 GHz in releases 1.0 to 1.2 and at 900 MHz in
+release 2.0 (section 14). The ring clock ``ring_clk`` runs at 100 MHz,
 asynchronous to it. The ports, fields, registers and the rules seen at the
 ports are given in the WFU Interface Specification. This document describes the
 design behind them and its physical plan.
@@ -1293,3 +1294,202 @@ rasterizer or the shader core, with saturation, ``CLEAR`` during a stall and a
 snapshot while a counter counts, and its mutants cover the new logic. The
 patch adds the counters to the reference model and removes or loosens no
 existing check. The 1.1 testbench is not edited.
+
+14. 900 MHz Speed Grade
+=======================
+
+14.1 Release 2.0
+----------------
+
+A faster part of the GPU runs its shader cores at 900 MHz. Release 2.0 is a
+new implementation of the block for that clock, and it is a drop-in for
+release 1.2 at the chip level. Only the period of ``clk`` in the ``func`` mode
+changes. Sections 1 to 13 describe the 0.8 GHz grade of releases 1.0 to 1.2,
+and where this section gives another figure or rule for release 2.0, it
+replaces theirs. The sign-off configuration of release 2.0 is
+``signoff/wfu_900mhz.toml``, which includes the limits of the 900 MHz grade.
+
+14.2 Drop-in Rules
+------------------
+
+The items below are kept from release 1.2, so that the chip can take either
+release in the same place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Release 2.0 against release 1.2
+   * - function
+     - the same, event counters 9 and 10 included (WFU Interface
+       Specification, section 9.3)
+   * - outline
+     - the same die and core (section 9.1)
+   * - signal pins
+     - the same pins in the same place, on the same layer, with the same size
+       and in the same order (section 9.4)
+   * - supply pins
+     - the same M9 straps (section 10.2)
+   * - macros
+     - the same eight ``fakeram_256x64`` macros (section 3.2)
+   * - cycle behaviour
+     - the same at every port and in every loop (section 14.5)
+
+No layout is committed, so the pins of release 1.2 are kept as a pin table,
+``tests/cases/pin_table_1.2.txt``. ``scripts/pin_table.tcl`` generated it from
+the release build of 1.2 (commit ``69eb314``), and it holds every signal pin
+and every M9 supply strap. The 2.0 layout is checked against this table by
+``make check-pins``. Any change to the power grid stays below M9.
+
+14.3 Clocks
+-----------
+
+The clocks of release 2.0 are listed below. Uncertainty is 30 ps for setup and
+10 ps for hold on both clocks in both modes. Setup is signed off at SS, and
+hold at SS and FF, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+   * - ``clk``
+     - 1.111 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+
+The modes, the scan chains and the clock tree limits of sections 8 and 10.1
+stay as they are, and so do the figures of section 7 and the bound of 3,000
+hold buffers.
+
+14.4 Timing Budgets
+-------------------
+
+The budgets below are derived from the 1,111 ps period in the same way as
+those of section 11. The neighbours' budgets stay in absolute time (450 ps for
+the rasterizer and the warp bus, 500 ps for the depth unit and 5 ns for the
+ring), because the rasterizer, the depth unit and the shader core are no
+faster at 900 MHz than their own logic allows. Each port path inside the
+block therefore loses the whole 139 ps of the shorter period. The scan flop
+figures of section 11 are assumed unchanged, because the flops remain LVT
+scan flops at the same corner. They are about 70 ps from clock to output and
+about 30 ps of setup, and 120 ps together at higher slew and load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Path
+     - Arithmetic
+     - Budget
+   * - flop to flop
+     - (1,111 - 30) x 0.95 - 120
+     - 907 ps
+   * - rasterizer or ``warp_ready`` input to first flop
+     - 1,111 - 450 - 30 - 30
+     - 601 ps
+   * - depth-unit input to first flop
+     - 1,111 - 500 - 30 - 30
+     - 551 ps
+   * - last flop to rasterizer or warp output
+     - 1,111 - 450 - 30 - 70
+     - 561 ps
+   * - last flop to depth-unit output
+     - 1,111 - 500 - 30 - 70
+     - 511 ps
+   * - macro read to prefetch register (estimate)
+     - (1,111 - 30) x 0.95 - 240 - 30, with 240 ps = 218 ps x 1.1
+     - 757 ps
+   * - ring ports
+     - 10,000 - 5,000 outside the block
+     - 5 ns
+
+The block thus keeps about 905 ps of logic between flops, about 600 ps and
+550 ps for inputs and about 560 ps and 510 ps for outputs, counted from the
+mean clock arrival. The macro read path keeps about 760 ps for the wire and
+the bank select. It rests on the typical-only macro view of section 3.4 and
+is an estimate. Its line applies the 5% OCV as the flop-to-flop line does.
+Section 11 leaves OCV out of that line, and with it the 1.25 ns figure would
+be 889 ps rather than 950 ps.
+
+14.5 Cycle Counts
+-----------------
+
+No cycle count changes in release 2.0. Every loop of the scoreboard, the
+replay unit and the packer keeps its cycle count of release 1.2, and so does
+the cycle behaviour of every port. A path that misses at 1.111 ns is closed
+within its cycle by restructuring, register duplication, threshold voltage
+and placement.
+
+No stage is added to the replay path, although the five-cycle latency limit
+of section 7 would allow one. With eligibility and issue in two registers,
+head B at a position could be checked against an in-flight table that does
+not yet hold head A at that position, so B could be re-tested while A is out
+and pass ahead of it in warp order. The testbench of release 1.2 is used
+unchanged for release 2.0, and it has no run for that hazard.
+
+14.6 Reset-Gated Outputs
+------------------------
+
+``rast_ready``, ``warp_valid`` and ``dep_retest_valid`` are ANDed after their
+flops with the core reset (section 6). The gate stays after the flop in
+release 2.0, so that the assertion of ``rst_n`` reaches the pins at once. A
+reset term ahead of the flop would keep ``rast_ready`` high through the next
+edge after ``rst_n`` falls, and the rasterizer would complete a beat into
+logic in reset.
+
+The release path of these outputs ran from the core reset synchronizer
+through the tree that resets the core's registers to the pins on the north
+and east edges. It is taken off that tree. The synchronizer keeps one first
+stage, which alone samples ``rst_n``, and gains three copies of its second
+stage, one for each pin group (``rast_ready``, ``dep_retest_valid`` and
+``warp_valid``). Each group's gate takes ``rst_n``, ``test_mode``, the first
+stage and its own copy, so it computes the same term as the synchronizer's
+output and stands beside its pins. Each copy samples the first stage on the
+same edge as the second stage, so it holds the same value in every cycle,
+and the cycle behaviour at the ports does not change. The first stage is not
+copied, since two samplers of the asynchronous pin could resolve on
+different edges. No multicycle path is used on the release side.
+
+14.7 Threshold Voltage
+----------------------
+
+LVT is the main threshold voltage of release 2.0, and the clock network
+stays SLVT as in section 8. Synthesis and every repair stage may use LVT and
+SLVT cells only. SLVT goes to the cells of the critical paths, for at most
+35% of the cells, and the share is reported at every stage of the flow. RVT
+cells serve only as hold buffers, because a slower buffer pads more delay a
+cell. Releases 1.0 to 1.2 let synthesis choose among all three flavours,
+and the 1.2 layout holds about 69% RVT, 27% LVT and 5% SLVT cells.
+
+14.8 Macro Power and IR Drop
+----------------------------
+
+A macro at its full access rate makes 900 / 800 = 1.125 times as many
+accesses per second at 900 MHz as at 0.8 GHz. The IR analysis of release 2.0
+therefore adds the macro power below to the workload's power. The limit on
+static IR drop stays at 2% per rail, measured from the block's own M9 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - 0.8 GHz
+     - 900 MHz
+   * - each macro at full access rate
+     - 3 mW
+     - 3 x 1.125 = 3.375 mW
+   * - eight macros
+     - 24 mW
+     - 27 mW
+   * - static IR drop per rail
+     - at most 2%
+     - at most 2%
+
+The drop is first analysed on the placed design, so that the grid's headroom
+at the power of release 2.0 is known before routing.
