@@ -281,7 +281,7 @@ proc trace_chain {chain} {
     lassign [lindex $paths 0] start end through
     lappend repeaters {*}$through
     if {$end eq "scan_out\[$chain\]"} {
-      return [list $flops $input_net $start $repeaters]
+      return [list $flops $input_net [scan_output_pin $start $through] $repeaters]
     }
     if {[string match scan_out* $end]} {
       error "chain $chain ends on $end"
@@ -292,6 +292,25 @@ proc trace_chain {chain} {
     lappend flops $end
     set net [[$end findITerm QN] getNet]
   }
+}
+
+# The pin from which the path to a scan output serves that output alone.
+# Repair may share a repeater between the last flop's logic and the scan
+# output. Such a repeater keeps its input when the chain's end moves, or
+# the logic would read the new last flop.
+proc scan_output_pin {start through} {
+  set pin $start
+  for {set index 0} {$index < [llength $through]} {incr index} {
+    set inst [lindex $through $index]
+    set net  [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      if {$index + 1 == [llength $through]} {
+        error "the scan output path ends on [$inst getName], which also drives logic"
+      }
+      set pin [[lindex $through [expr {$index + 1}]] findITerm A]
+    }
+  }
+  return $pin
 }
 
 # Leaves of a chain in a loop through its band: east along the lower half
