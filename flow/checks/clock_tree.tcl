@@ -33,7 +33,8 @@ proc note {name detail} {
 # --------------------------------------------------------------------------
 
 # Insertion delay and skew are held at the slow corner and clock-pin slew
-# at the typical one. The trunk and local budgets are reported only.
+# at the typical one, as sign-off holds it. The trunk and local budgets
+# are reported only.
 set insertion_limit 350.0
 set skew_limit      80.0
 set slew_limit      60.0
@@ -148,10 +149,12 @@ if {$corner eq "slow"} {
   note "insertion delay" $detail_insertion
   note "skew" $detail_skew
 }
+# At the other corners the worst clock pin slew is reported against no
+# limit, the slow corner's among the figures of the integration notes.
 if {$corner eq "typical"} {
   check "clock pin slew" [expr {$slew <= $slew_limit}] $detail_slew
 } else {
-  note "clock pin slew" $detail_slew
+  note "clock pin slew" [format "%.1f ps at %s, reported only" $slew [lindex $slowest 1]]
 }
 
 # --------------------------------------------------------------------------
