@@ -297,20 +297,36 @@ proc trace_chain {chain} {
 # The pin from which the path to a scan output serves that output alone.
 # Repair may share a repeater between the last flop's logic and the scan
 # output. Such a repeater keeps its input when the chain's end moves, or
-# the logic would read the new last flop.
+# the logic would read the new last flop. The repeaters passed over must
+# hold an even number of inverters, so that the chain keeps its polarity,
+# and the port keeps its buffer.
 proc scan_output_pin {start through} {
-  set pin $start
-  for {set index 0} {$index < [llength $through]} {incr index} {
-    set inst [lindex $through $index]
-    set net  [[$inst findITerm Y] getNet]
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
-      if {$index + 1 == [llength $through]} {
-        error "the scan output path ends on [$inst getName], which also drives logic"
+  set count [llength $through]
+  if {$count == 0} {
+    return $start
+  }
+  for {set first 0} {$first < $count} {incr first} {
+    set inverters 0
+    foreach inst [lrange $through 0 [expr {$first - 1}]] {
+      if {[string match INV* [[$inst getMaster] getName]]} {
+        incr inverters
       }
-      set pin [[lindex $through [expr {$index + 1}]] findITerm A]
+    }
+    set alone 1
+    foreach inst [lrange $through $first end] {
+      set net [[$inst findITerm Y] getNet]
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+        set alone 0
+      }
+    }
+    if {$alone && $inverters % 2 == 0} {
+      if {$first == 0} {
+        return $start
+      }
+      return [[lindex $through $first] findITerm A]
     }
   }
-  return $pin
+  error "no pin on the path to the scan output serves it alone with the chain's polarity"
 }
 
 # Leaves of a chain in a loop through its band: east along the lower half
