@@ -366,7 +366,8 @@ selftest-timing-model: flow/views_check.tcl $(LAYOUT_DIR)/13_eco.odb $(VIEW_DIR)
 	  $(TIMING_CASE)/check.log,\
 	  grep -E '^$(firstword $(subst _, ,$(SELFTEST_ARC))) +output .* FAIL$$' $(TIMING_CASE)/check.log)
 
-# The hold-buffer count of the final layout against a limit of 100
+# The hold-buffer count of the final layout against a limit of 100. The
+# pattern stands for commas with dots, since a comma ends a make argument.
 HOLD_CASE := $(SELFTEST_DIR)/hold_buffers
 
 selftest-hold-buffers: $(HOLD_DIR)/13_eco.odb
@@ -375,4 +376,4 @@ selftest-hold-buffers: $(HOLD_DIR)/13_eco.odb
 	$(call expect_failure,$@,\
 	  HOLD_DIR=$(HOLD_DIR) HOLD_LIMIT=100 $(PNR) flow/checks/hold_buffers.tcl,\
 	  $(HOLD_CASE)/check.log,\
-	  grep -E '^hold-buffers: FAIL, [0-9]+ hold buffers, limit 100$$' $(HOLD_CASE)/check.log)
+	  grep -E '^hold-buffers: FAIL. [0-9]+ hold buffers. limit 100$$' $(HOLD_CASE)/check.log)

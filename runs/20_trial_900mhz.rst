@@ -2,9 +2,9 @@
 .. 20_trial_900mhz.rst: trial of the folded RTL at 1.111 ns
 .. ==========================================================================
 
-=========================================
+===========================================
 Run 20: Trial of the Folded RTL at 1.111 ns
-=========================================
+===========================================
 
 1. Purpose
 ==========

@@ -2,9 +2,9 @@
 .. 21_layout_900mhz.rst: layout of release 2.0 at 1.111 ns
 .. ==========================================================================
 
-=======================================
+=========================================
 Run 21: Layout of Release 2.0 at 1.111 ns
-=======================================
+=========================================
 
 1. Purpose
 ==========
@@ -61,9 +61,9 @@ named ``hold*``.
      - not counted / not counted / 2,536
      - 99,669
 
-Without RVT, synthesis gives 88,131 cells with 83% LVT and 17% SLVT, and
-repair leaves 3.5% SLVT, so LVT becomes the main flavour at no cost in
-setup. The hold buffers did not follow: an LVT buffer pads less delay, and
+Without RVT, synthesis gives 88,139 cells (12,858 registers, 8 macros),
+83% LVT and 17% SLVT, and repair leaves 3.5% SLVT, so LVT becomes the main
+flavour at no cost in setup. The hold buffers did not follow: an LVT buffer pads less delay, and
 B2's final layout held 3,171, over the limit of 3,000. A smaller margin
 (B3) gave more, not fewer. Hold repair then took the kit's RVT delay cells
 (``HB1xp67`` to ``HB4xp67``, which the platform bars with every ``*xp*``

@@ -197,3 +197,21 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,324
+   * - 20 trial of the folded RTL at 1.111 ns
+     - 90,510 cells, settings of 1.1
+     - global route
+     - -51.3 placed; +24.0
+     - -1,322.0 placed; 0
+     - +10.1
+     - 0
+     - 
+     - 13,524
+   * - 21 layout of release 2.0
+     - 88,139 cells, LVT and SLVT
+     - final layout, own checks
+     - +6.5 placed; +28.1
+     - 0
+     - +12.4
+     - 0
+     - 
+     - 13,388
