@@ -43,8 +43,10 @@ the values given.
 ========
 
 The ports are listed below with their timing budgets in the ``func`` mode. A
-budget is the part of the 1.25 ns period that the neighbour takes outside the
-block, counted from the mean clock arrival at the block's registers.
+budget is the part of the core period that the neighbour takes outside the
+block, counted from the mean clock arrival at the block's registers. The
+budgets are the same absolute times at 1.25 ns (releases 1.0 to 1.2) and at
+1.111 ns (release 2.0).
 
 .. list-table::
    :header-rows: 1
