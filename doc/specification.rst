@@ -1464,7 +1464,8 @@ SLVT cells only. SLVT goes to the cells of the critical paths, for at most
 35% of the cells, and the share is reported at every stage of the flow. RVT
 cells serve only as hold buffers, because a slower buffer pads more delay a
 cell. Releases 1.0 to 1.2 let synthesis choose among all three flavours,
-and the 1.2 layout holds about 69% RVT, 27% LVT and 5% SLVT cells.
+and the 1.2 layout holds 71% RVT, 24% LVT and 5% SLVT cells, taps and
+fillers aside.
 
 14.8 Macro Power and IR Drop
 ----------------------------

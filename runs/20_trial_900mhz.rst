@@ -208,8 +208,8 @@ sign-off's IR check on the routed layout is the figure that counts.
 - The reset-gated outputs need their release taken off the reset tree. The
   RTL change that follows gives each pin group its own copy of the
   synchronizer's second stage and gate.
-- Synthesis maps 53.5% of the cells to RVT, and the 1.2 layout holds 69%
-  RVT, 27% LVT and 5% SLVT, although the specification makes LVT the main
+- Synthesis maps 53.5% of the cells to RVT, and the 1.2 layout holds 71%
+  RVT, 24% LVT and 5% SLVT (taps and fillers aside), although the specification makes LVT the main
   flavour.
 
 Not checked in this run: hold at FF and the shift mode were not read, and

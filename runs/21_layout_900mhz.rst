@@ -20,8 +20,8 @@ that only the stages that changed ran again.
 2. Threshold Voltage and Hold Cells
 ===================================
 
-The trial mapped 53.5% of the cells to RVT, and the 1.2 layout holds 69%
-RVT, 27% LVT and 5% SLVT, although LVT is the main flavour of the
+The trial mapped 53.5% of the cells to RVT, and the 1.2 layout holds 71%
+RVT, 24% LVT and 5% SLVT (taps and fillers aside), although LVT is the main flavour of the
 specification. The variants below were judged at the repair and global
 routing stages, and the last two to the end. Hold buffers count the cells
 named ``hold*``.
