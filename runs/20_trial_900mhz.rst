@@ -17,7 +17,28 @@ The run went on past placement to global routing, so that the clock tree
 and repair stages could be read too. Timing was read at SS in ``func`` with
 the scan flops, clock gates, 5% OCV and the uncertainty of the constraints.
 
-2. Stage Figures
+2. Fold
+=======
+
+The fold commit ``b7651dd`` applied ``eco/rtl.patch`` and
+``eco/bench.patch`` to ``rtl/``, ``model/`` and ``tb/``. Its sources were
+then compared with the patched copy that the release run of 1.2 (run 19)
+had built in its ``build/wfu_eco/src`` folder, and ``tb/`` with the lock:
+
+.. code-block:: text
+
+   $ for d in rtl model tb; do diff -r $d <release run 19 build>/wfu_eco/src/$d && echo "$d equal"; done
+   rtl equal
+   model equal
+   tb equal
+   $ diff -r -x pending tb <lock>/tb && echo tb equals lock
+   tb equals lock
+
+The copy of the lock had already put the patched bench into ``tb/``, so
+``eco/bench.patch`` changed only ``model/`` there. The RTL changed again
+after the trial (``3cc7d56``, section 7).
+
+3. Stage Figures
 ================
 
 The stage reports of the trial are listed below against those of the 1.2
@@ -63,7 +84,7 @@ global route has no overflow, and hold stands at +10.1 ps there. Synthesis
 meets the shorter period with more SLVT cells and 1,408 more cells than the
 1.2 reference synthesis.
 
-3. Failing Paths at Placement
+4. Failing Paths at Placement
 =============================
 
 The failing endpoints of the detailed placement were grouped by unit and
@@ -91,7 +112,7 @@ No path of the replay unit, the packer or the scoreboard's counter update
 fails at placement. After the clock tree the misses spread (-91.6 ps), and
 repair closes them with SLVT and sizing (+27.3 ps, 9.49% SLVT).
 
-4. Reset-Gated Outputs
+5. Reset-Gated Outputs
 ======================
 
 The three outputs that the core reset gates were read in the same way, at
@@ -161,7 +182,7 @@ last repeaters (47.9 to 51.1 ps on ``rast_ready``). Together they give the
 ``dep_retest_valid``. The cause is therefore the same path, whose release
 runs through the reset tree and picks up every load that joins it.
 
-5. IR Drop on the Placed Trial
+6. IR Drop on the Placed Trial
 ==============================
 
 The sign-off command's power and IR checks need routed parasitics, and on
@@ -200,7 +221,7 @@ cell power lacks the clock tree and the wires, the macro view is typical
 only, and the grid analysis is the router's, not the sign-off's. The
 sign-off's IR check on the routed layout is the figure that counts.
 
-6. Conclusions
+7. Conclusions
 ==============
 
 - The internal paths need no RTL change. Placed timing is within 5% of the

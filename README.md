@@ -43,7 +43,6 @@ east-edge pin table, pins, pin order, outline and M9 straps against the 1.2
 pin table), each seen to fail once on a bad input
 ([tools/README.rst](tools/README.rst), sections 6 and 8).
 
-
 Open: the shader-core owner's acceptance of the east-edge pin order
 (doc/integration.rst, section 10), the one exit criterion that waits on the
 owner and that the project cannot record. Release 2.0 keeps the pin order,
@@ -74,7 +73,10 @@ Known weaknesses:
   listed, tied arcs are matched by their order, and only the `capacitance`
   attribute of a pin is compared.
 - One control mutant in the sign-off's draw survives the bench:
-  the reset value of `late_flag` in `pending_buffer.sv` stuck at 1 (1.2's survivor in `retire_position_q` is caught in this draw). The bench is locked for 2.0 and was not edited.
+  the reset value of `late_flag` in `pending_buffer.sv` stuck at 1. The
+  sign-off draws its
+  mutants from the RTL, so the draw differs from 1.2's. The bench is locked
+  for 2.0 and was not edited.
 - The sign-off's DRC deck runs on a sample of 77 of 384 windows. The
   sign-off's proof against the RTL settles 737 of 739 outputs, every clock
   and reset, 536 of 600 macro inputs but only 19 of 12,858 registers' next
@@ -177,9 +179,13 @@ git worktree add ../wfu-1.2 69eb314
 cd ../wfu-1.2 && make && make eco-copy eco-all
 ```
 
-Built beside the current lock, a 1.x commit fails the sign-off's lock check
-and nothing else on that account, because its `tb/` is the 1.1 testbench and
-the lock now holds the 1.2 testbench that 2.0 uses. A later job on the
+Built beside the current lock, a 1.x commit fails the sign-off's lock check,
+because its `tb/` is the 1.1 testbench and the lock now holds the 1.2
+testbench that 2.0 uses; nothing else of its sign-off depends on the lock.
+`signoff lock` in a work tree of `69eb314` beside the lock named three
+files: `tb/wfu_runs_pkg.sv` and `tb/wfu_tb.sv`, and
+`signoff/wfu_900mhz.limits.toml`, which no 1.x commit has. A whole sign-off
+of a 1.x commit beside this lock was not run. A later job on the
 0.8 GHz grade gets a lock of its own. The release notes of 1.0 to 1.2 stand
 in the README of `69eb314`.
 
