@@ -11,39 +11,89 @@ WFU Integration Notes
 
 The warp formation unit (``wfu``) sits beside each shader core of the GPU,
 between the rasterizer and depth unit on its north edge and the shader core
-on its east edge. It is one flat ASAP7 block of 102,016 cells after layout,
+on its east edge. It is one flat ASAP7 block of 102,162 cells after layout,
 with eight ``fakeram_256x64`` macros in a row along its south edge. The core
-clock ``clk`` runs at 1.25 ns and the configuration ring clock ``ring_clk``
-at 10 ns, asynchronous to it. Ports, fields and the rules seen at the ports
-are given in the WFU Interface Specification, and the design behind them in
-the WFU Block Specification.
+clock ``clk`` runs at 1.111 ns (900 MHz) and the configuration ring clock
+``ring_clk`` at 10 ns, asynchronous to it. Ports, fields and the rules seen
+at the ports are given in the WFU Interface Specification, and the design
+behind them in the WFU Block Specification.
 
-These notes describe release 1.2. It adds two event counters, the intake
-and warp-bus stall cycles at indices 9 and 10, as an ECO on the layout of
-release 1.1 (WFU Block Specification, section 13). The ECO keeps every 1.1
-cell in its place, and it keeps the pins, the pin order, the outline, the
-power grid, the macros and the clock tree. It adds 341 cells: 34 scan
-flops, 2 clock gates, 205 other cells of the ECO logic, 15 tap buffers, 83
-hold buffers and 2 slew buffers. Every 1.1 net that the ECO logic reads
-feeds it through a ``BUFx2`` tap buffer beside the net's driver. The layout
-then holds 2,694 hold buffers (``make eco-hold-report``). The hand-off
-views of release 1.2 come from the ECO layout in ``build/wfu_eco``, and
-``build/wfu`` keeps the unchanged 1.1 layout on which the ECO is made.
+These notes describe release 2.0, the 900 MHz speed grade (WFU Block
+Specification, section 14). It is a new layout of the function of release
+1.2, event counters 9 and 10 included, and a drop-in for release 1.2 at the
+chip level. The outline, the signal pins with their places, layers, sizes
+and order, the M9 supply straps and the eight macros are those of release
+1.2. Only the period of ``clk`` in the ``func`` mode changes, from 1.25 ns.
+The port budgets stay in absolute time (section 5.1), and no port or loop
+changes its cycle behaviour. Because the layout is new, every port with a
+timing arc has new figures in the timing models (section 5.3).
 
-The ECO layout was built from commit ``2bdabbe`` and is the layout of run 18,
-the recording sign-off run of release 1.2, which ended in
-``SIGNOFF PASS wfu_eco: 29 passed`` (WFU Layout Runs, run 18). The figures
-of the make targets below were read from a build of the same commit whose
-final DEF, netlist, chain list and views equal run 18's byte for byte. Each
-figure names its source, and a figure of the sign-off report names its run.
-``make eco-layout-figures`` prints the figures of the ECO layout and its
-views, and ``make eco-timing-figures`` those of its timing models. The
-targets ``doc-layout-figures`` and ``doc-timing-figures`` give the same
-figures for the 1.1 layout, and ``make doc-pins`` writes the east-edge pin
-table. Where a section compares the two releases, the figures of release
-1.1 come from run 14, the recording sign-off run of release 1.1. The slow
-corner is SS at 0.63 V and 100 C, the typical corner TT at 0.70 V and 25 C,
-and the fast corner FF at 0.77 V and 0 C.
+The three outputs that the core reset gates, ``rast_ready``, ``warp_valid``
+and ``dep_retest_valid``, take their reset release from their own copies of
+the reset synchronizer's second stage (section 6). LVT is the main threshold
+voltage. Synthesis and every repair stage use LVT and SLVT cells only, SLVT
+serves the clock network and the critical paths, and RVT cells serve only as
+hold buffers (WFU Block Specification, section 14.7). SLVT cells make up
+2.35% of the cells of the final layout (WFU Layout Runs, run 21), against
+about 5% in release 1.2, whose layout was about 69% RVT.
+
+The final layout holds 2,891 hold buffers, within the bound of 3,000,
+against 2,694 in release 1.2. They are listed below by the class of the
+endpoint that each pads and by the stage that inserted it (``make
+layout-hold-report``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Endpoint class
+     - Repair
+     - Global route
+     - Last repair round
+     - Final layout
+   * - macro input
+     - 518
+     - 66
+     - 39
+     - 623
+   * - scan input
+     - 211
+     - 94
+     - 432
+     - 737
+   * - data input
+     - 294
+     - 667
+     - 308
+     - 1,269
+   * - other
+     - 141
+     - 60
+     - 61
+     - 262
+   * - total
+     - 1,164
+     - 887
+     - 840
+     - 2,891
+
+The buffers of the class other pad inputs of logic cells. The logic behind
+205 of them ends at data inputs and behind 57 at macro inputs. Detailed
+routing and the finishing stage insert none, and the repair counts are of
+the buffers that the final layout still holds.
+
+The layout is the build of commit ``9630fec`` at four layout threads, which
+the recording sign-off of WFU Layout Runs, run 22, built again from a fresh
+clone with the same final DEF and netlist, byte for byte. The figures below
+were read from the build of commit ``9630fec``, and each names the make
+target that gave it. The figures of sign-off come from run 22.
+``make doc-layout-figures`` prints the figures of the layout and its views, ``make doc-timing-figures``
+those of the timing models, ``make doc-port-changes`` writes the lists of
+section 5.3, and ``make doc-pins`` writes the east-edge pin table. Where a
+section compares the two releases, the figures of release 1.2 are those of
+its own integration notes, from the layout of its recording sign-off. The
+slow corner is SS at 0.63 V and 100 C, the typical corner TT at 0.70 V and
+25 C, and the fast corner FF at 0.77 V and 0 C.
 
 2. Hand-off Views
 =================
@@ -51,10 +101,8 @@ and the fast corner FF at 0.77 V and 0 C.
 2.1 Files
 ---------
 
-``make eco-all`` builds the ECO layout on the 1.1 database and writes the
-views of release 1.2 into ``build/wfu_eco/views/``. ``make`` and ``make
-layout-views`` still build the 1.1 layout, on which the ECO is made, and
-its views in ``build/wfu/views/``. The views of release 1.2 are listed
+``make`` builds the layout and writes the views of release 2.0 into
+``build/wfu/views/``. They are the same list as in release 1.2 and are given
 below.
 
 .. list-table::
@@ -65,8 +113,8 @@ below.
      - Content
      - Corner or mode
    * - ``wfu.gds``
-     - layout, copied from the finished ECO layout
-       (``build/wfu_eco/final/wfu_final.gds``)
+     - layout, copied from the finished layout
+       (``build/wfu/final/wfu_final.gds``)
      - 
    * - ``wfu.lef``
      - abstract with pins, supply straps and obstructions (section 3)
@@ -81,7 +129,7 @@ below.
      - timing model
      - fast
    * - ``wfu.v``
-     - final netlist of the last ECO stage, with the scan chains stitched
+     - final netlist of the last repair round, with the scan chains stitched
      - 
    * - ``wfu_slow.spef``
      - extracted parasitics of the routed block
@@ -102,28 +150,29 @@ below.
      - derived macro list (section 9)
      - 
 
-The abstract and the macro list of release 1.2 are the same files as those
-of release 1.1, byte for byte. The GDS, the netlist, the parasitics, the
+The abstract and the macro list of release 2.0 are the same files as those
+of release 1.2, byte for byte. The GDS, the netlist, the parasitics, the
 timing models (section 5.3) and the SDC views differ.
 
 The timing models are written one corner a session from the functional
 constraints without their driving cell, so that no input arc includes a
 driver. They hold no shift-mode timing. The kit gives one set of extraction
-rules for every corner, and sign-off reads 119.20 pF
-of wire capacitance at each corner (run 18). Each SDC view gives every port
-delay against a named reference register, which stands for the mean clock
-arrival at the port registers, so the file needs no other script. In the
-ECO layout the references are ``counts.late_count[1925]`` for ``clk`` and
-``node.ring_word[11]`` for ``ring_clk``, against which the ``func`` view
-gives 2,246 and 64 port delays and the ``shift`` view 2,310 and 68
-(``make eco-layout-figures``). The SDC views belong to their layout. Those
-of release 1.1 name ``counts.bound[576]`` for ``clk`` and are otherwise the
-same, line for line.
+rules for every corner, and sign-off reads 118.64 pF of wire
+capacitance at each corner (the recording sign-off of run 22), against
+119.20 pF in release 1.2. Each SDC view gives every
+port delay against a named reference register, which stands for the mean
+clock arrival at the port registers, so the file needs no other script. In
+the layout of release 2.0 the references are ``counts.late_count[1183]`` for
+``clk`` and ``ring_reset.stage_one`` for ``ring_clk``, against which the
+``func`` view gives 2,246 and 64 port delays and the ``shift`` view 2,310
+and 68 (``make doc-layout-figures``). No port delay is given without a
+reference. The SDC views belong to their layout. Those of release 1.2 name
+``counts.late_count[1925]`` and ``node.ring_word[11]``, with the same
+numbers of port delays.
 
-The chain list ``build/wfu_eco/scan_chains.txt`` is written by the first
-ECO stage, which splices the new flops into the chains of release 1.1
-(section 7). It is needed for test patterns and is not copied into the
-views folder.
+The chain list ``build/wfu/scan_chains.txt`` is written by the clock tree
+stage, which stitches the chains again by clock leaf (section 7). It is
+needed for test patterns and is not copied into the views folder.
 
 2.2 Estimates and Gaps
 ----------------------
@@ -135,8 +184,8 @@ figure that rests on the view is an estimate. The estimates are listed below.
 - Setup and hold of every path that starts or ends at a macro, at every
   corner, and the minimum period of each timing model, which covers those
   paths.
-- The power of the macros, which is their typical Liberty power with 3 mW
-  added for each macro, and so the block's total power (section 8).
+- The power of the macros, which is their typical Liberty power with
+  3.375 mW added for each macro, and so the block's total power (section 8).
 - The static IR drop, which rests on that power (section 8).
 
 The port arcs of the timing models start or end at registers, because every
@@ -155,9 +204,11 @@ must be merged at chip level.
 3.1 Outline
 -----------
 
-The outline was fixed at RTL freeze (WFU Block Specification, section 9.1)
-and the ECO keeps it. It is given below, from the ECO layout
-(``make eco-layout-figures``).
+The outline was fixed at RTL freeze (WFU Block Specification, section 9.1),
+and release 2.0 keeps it. The floorplan takes the core of that freeze, 544
+rows of 4,352 sites, instead of sizing it from the netlist (WFU Layout Runs,
+run 21). The outline is given below, from the final layout (``make
+doc-layout-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +223,7 @@ and the ECO keeps it. It is given below, from the ECO layout
    * - macro row
      - eight macros of 16.72 x 42.00 um along the south edge of the core
    * - utilization
-     - 54.87% of the core after the ECO, against 54.8% in release 1.1
+     - 55.06% of the core, against 54.87% in release 1.2
 
 3.2 Supply Pins
 ---------------
@@ -180,7 +231,8 @@ and the ECO keeps it. It is given below, from the ECO layout
 The supply pins are the block's M9 straps, which run north and south over
 the core from y = 2.151 um to y = 149.049 um. VDD and VSS alternate every
 10.8 um, so each net repeats on a pitch of 21.6 um. The straps are listed
-below, from the abstract of the ECO layout, which is that of release 1.1.
+below, from the abstract (``make doc-layout-figures``). They are those of
+release 1.2, as the pin check shows (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -206,16 +258,16 @@ Below the M9 straps, an M8 mesh of the same width and pitch, M7 straps of
 0.544 um on a 10.8 um pitch, M6 straps of 0.288 um and M5 straps of 0.12 um,
 both on a 5.4 um pitch, feed the M1 and M2 rails. Over each macro the M5
 straps of each net lie on a 2.16 um pitch (WFU Block Specification, section
-10.2, and the ECO layout).
+10.2, and ``make doc-layout-figures``). The grid is that of release 1.2.
 
 3.3 Layers and Obstructions
 ---------------------------
 
 Signals route on M1 to M7, and M8 and M9 carry only the supply. The
 project's floorplan check found no signal wire or signal pin above M7 in the
-ECO layout (``make eco-layout-check``). The signal pins sit on the die edge,
-in the layers listed below (abstract of the ECO layout). Spans give the
-lower left corners of the first and last pin.
+final layout (``make layout-check``). The signal pins sit on the die edge,
+in the layers listed below (abstract, ``make doc-layout-figures``). Spans
+give the lower left corners of the first and last pin.
 
 .. list-table::
    :header-rows: 1
@@ -262,22 +314,18 @@ shapes, from above M9.
 ``clk`` enters on M7 at the south-west corner, at x = 3.008 um on the south
 edge. The tree builder balances the whole core tree from that pin, with SLVT
 buffers and clock gates, and the eight macro clock pins are joined to it at
-the registers' latency (WFU Block Specification, section 10.1). The ECO
-keeps this tree and adds 34 sinks to it. The two event registers sit on
-existing leaves near their sources, and the 32 counter flops sit behind two
-new ``ICGx3`` clock gates, each on an existing ungated clock net (WFU Block
-Specification, section 13.3). The clock pins of the gates themselves are
-not counted as sinks.
+the registers' latency (WFU Block Specification, section 10.1). The tree of
+release 2.0 is built afresh on its own placement. The clock pins of the
+gates themselves are not counted as sinks.
 
-The project's clock check (``make eco-clock-check``) measures the latest
+The project's clock check (``make layout-clock-check``) measures the latest
 arrival and the skew over every sink, macro clock pins included, with
 extracted wires and the functional constraints, which drive the pin from a
-``BUFx2_ASAP7_75t_L`` and derate late delays by 5%. Its results on the ECO
-layout over 12,784 sinks, of which 8 are macro clock pins and 34 are new,
-are listed below. The table also gives the mean arrival at the port
-registers that sign-off uses for the port budgets, and the clock tree paths
-that the timing models hold for the pin at 20 ps of clock slew (``make
-eco-timing-figures``).
+``BUFx2_ASAP7_75t_L`` and derate late delays by 5%. Its results over 12,787
+sinks, of which 8 are macro clock pins, are listed below. The table also
+gives the mean arrival at the port registers that sign-off uses for the port
+budgets, and the clock tree paths that the timing models hold for the pin at
+20 ps of clock slew (``make doc-timing-figures``).
 
 .. list-table::
    :header-rows: 1
@@ -286,73 +334,50 @@ eco-timing-figures``).
    * - Corner
      - Insertion delay
      - Skew
-     - Mean arrival at the 1,242 port registers, sign-off of run 18
+     - Mean arrival at the 1,244 port registers, sign-off of
+       run 22
      - Clock tree path in the model, fastest to slowest sink
    * - slow
-     - 271.5 ps
-     - 27.0 ps
-     - 241.4 ps
-     - 215.5 to 250.8 ps
+     - 285.0 ps
+     - 31.7 ps
+     - 249.9 ps
+     - 220.3 to 260.8 ps
    * - typical
-     - 213.2 ps
-     - 22.4 ps
-     - 190.1 ps
-     - 170.4 to 198.7 ps
+     - 221.5 ps
+     - 23.8 ps
+     - 195.2 ps
+     - 174.3 to 204.7 ps
    * - fast
-     - 182.9 ps
-     - 20.3 ps
-     - 163.1 ps
-     - 146.4 to 171.4 ps
+     - 189.7 ps
+     - 22.9 ps
+     - 166.5 ps
+     - 148.5 to 176.7 ps
 
-On the 1.1 layout the same check gave 271.3, 213.1 and 182.8 ps of
-insertion delay and 26.9, 22.3 and 20.3 ps of skew at the slow, typical and
-fast corners, over 12,750 sinks. The latest and the earliest sink are the
-same 1.1 flops on both layouts. At the slow corner the mean arrival over
-all sinks is 259.2 ps, and the new sinks arrive within 8.6 ps of it, as
-listed below (the ECO's sink report,
-``build/wfu_eco/reports/eco_clock_sinks.txt``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 14 36
-
-   * - New sinks
-     - Flops
-     - From the mean, slow
-   * - ``stall_events[0]``, ``stall_events[1]``, on existing leaves
-     - 2
-     - -1.7 and +3.5 ps
-   * - ``counters.stall_counter[1]``, behind its clock gate
-     - 16
-     - +2.6 to +3.3 ps
-   * - ``counters.stall_counter[0]``, behind its clock gate
-     - 16
-     - +5.3 to +8.6 ps
-
-Before routing, on the placement estimate, the first ECO stage measured
-283.6 ps of insertion delay and 22.6 ps of skew over the same 12,784 sinks,
-and placed the arrivals of the 1,242 port registers between 9.1 ps before
-and 7.8 ps after the mean. No port register sits behind a new clock gate.
+Release 1.2 had 271.5, 213.2 and 182.9 ps of insertion delay and 27.0, 22.4
+and 20.3 ps of skew at the slow, typical and fast corners, over 12,784
+sinks. The new tree reaches 3 more sinks, the copies of section 6. At the
+slow corner the latest sink is
+``held_quads.prefetch_slots[0].entries[0].late_q`` and the earliest
+``counts.bound[1136]``.
 
 The limits are 350 ps of insertion delay and 80 ps of skew at the slow
 corner, and 60 ps of clock pin slew at the typical corner. There the check
-measured 47.7 ps on the ECO layout, at
-``counters.stall_counter[0].value[15]``, against 46.1 ps on the 1.1
-layout. Because the port budgets count from the port registers' clock, the
-chip's clock should reach the ``clk`` pin earlier than the neighbours'
-registers by about the mean arrival above.
+measured 46.0 ps, at ``counts.late_count[1005]``, against 47.7 ps in
+release 1.2. The slew is reported without a limit at the other corners,
+63.2 ps at the slow corner at the same pin and 39.3 ps at the fast corner.
+Because the port budgets count from the port registers' clock, the chip's
+clock should reach the ``clk`` pin earlier than the neighbours' registers by
+about the mean arrival above.
 
 4.2 Ring Clock and Shift Clock
 ------------------------------
 
 ``ring_clk`` runs at 10 ns in both modes and enters on M5 at x = 4.320 um on
 the south edge, next to ``clk``. It has its own small tree, which reaches 79
-register clock pins, 33 of them behind its clock gates, and the ECO leaves
-it as it is. The clock check holds it to the limits of the core clock, and
-its results on the ECO layout are listed below, with the mean arrival at the
-ring port registers from sign-off and the clock tree paths of the timing
-models. The insertion delay and the model paths are within 0.1 ps of those
-of release 1.1, and the skew is the same.
+register clock pins, 33 of them behind its clock gates. The clock check
+holds it to the limits of the core clock, and its results are listed below,
+with the mean arrival at the ring port registers from sign-off and the clock
+tree paths of the timing models.
 
 .. list-table::
    :header-rows: 1
@@ -361,23 +386,28 @@ of release 1.1, and the skew is the same.
    * - Corner
      - Insertion delay
      - Skew
-     - Mean arrival at the 42 port registers, sign-off of run 18
+     - Mean arrival at the 42 port registers, sign-off of
+       run 22
      - Clock tree path in the model, fastest to slowest sink
    * - slow
-     - 130.9 ps
-     - 5.6 ps
-     - 118.0 ps
-     - 94.9 to 103.3 ps
+     - 113.4 ps
+     - 13.7 ps
+     - 97.0 ps
+     - 75.3 to 91.2 ps
    * - typical
-     - 98.2 ps
-     - 4.4 ps
-     - 88.5 ps
-     - 74.1 to 80.8 ps
+     - 85.0 ps
+     - 10.5 ps
+     - 73.0 ps
+     - 59.2 to 71.0 ps
    * - fast
-     - 80.7 ps
-     - 4.2 ps
-     - 72.5 ps
-     - 62.6 to 68.5 ps
+     - 69.8 ps
+     - 9.0 ps
+     - 60.0 ps
+     - 50.2 to 60.0 ps
+
+The ring tree of release 1.2 had 130.9, 98.2 and 80.7 ps of insertion
+delay and 5.6, 4.4 and 4.2 ps of skew. The new tree is 17.5 ps faster at the
+slow corner and has more than twice the skew, well inside the limits.
 
 In the ``shift`` mode, ``clk`` also runs at 10 ns. Each clock shifts the
 chains of its own domain, and the trees are the same in both modes.
@@ -389,12 +419,15 @@ chains of its own domain, and the trees are the same in both modes.
 -----------
 
 The port budgets below are those of the constraints and the SDC views, by
-interface and mode. A budget is the part of the cycle that the neighbour
-takes, counted from the mean clock arrival at the block's port registers. An input budget
-of 0 to 450 ps means that the input changes no earlier than that arrival
-and is stable no later than 450 ps after it. An output budget of 0 to 450 ps
-means that the block holds the output until that arrival and leaves the
-neighbour 450 ps before the next edge. Every port is budgeted with a
+interface and mode. They are the budgets of release 1.2 in absolute time,
+because the rasterizer, the depth unit and the shader core are no faster at
+900 MHz than their own logic allows (WFU Block Specification, section 14.4).
+A budget is the part of the cycle that the neighbour takes, counted from the
+mean clock arrival at the block's port registers. An input budget of 0 to
+450 ps means that the input changes no earlier than that arrival and is
+stable no later than 450 ps after it. An output budget of 0 to 450 ps means
+that the block holds the output until that arrival and leaves the neighbour
+450 ps before the next edge. Every port is budgeted with a
 ``BUFx2_ASAP7_75t_L`` driver and a 4 fF load.
 
 .. list-table::
@@ -433,14 +466,22 @@ neighbour 450 ps before the next edge. Every port is budgeted with a
      - none
      - 0 to 5 ns
 
+At the 1,111 ps period each port path inside the block therefore has 139 ps
+less than in release 1.2. Counted from the mean clock arrival, an input of
+the rasterizer or ``warp_ready`` has about 600 ps to its first flop and a
+depth-unit input about 550 ps, and an output has about 560 ps from its last
+flop to the pin on the rasterizer and the shader core and about 510 ps on
+the depth unit.
+
 The shift-mode budgets of the rasterizer, depth-unit and shader-core ports
 are half a shift cycle, since those ports carry nothing while every register
 loads its scan input. In the ``func`` mode the scan ports are bounded to
-1,250 ps from the pin, and each reset pin to one cycle of its own clock.
-``scan_en`` and ``test_mode`` are static and have no budget.
+1,111 ps from the pin, and each reset pin to one cycle of its own clock,
+1,111 ps for ``rst_n`` and 10 ns for ``ring_rst_n``. ``scan_en`` and
+``test_mode`` are static and have no budget.
 
-The port checks of sign-off in run 18 at the slow and fast corners are
-listed below.
+The results of the port checks in the recording sign-off of run 22, at the
+slow and fast corners, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -452,20 +493,28 @@ listed below.
      - Worst point
    * - spread of port register arrivals, ``clk``
      - slow
-     - 10.8 ps, limit 62.5 ps
-     - ``packer.output_buffer.out_data_q[224]``
+     - 10.5 ps, limit 55.6 ps
+     - ``quad_intake.beat_buffer.skid_data_q[163]``
    * - output setup slack
      - slow
-     - +143.6 ps
-     - ``core_reset.stage_one`` to ``rast_ready``
+     - +104.8 ps
+     - ``rst_n`` to ``dep_retest_valid``
    * - output hold slack
      - slow
-     - +102.9 ps
-     - ``warp_data[448]``
+     - +90.2 ps
+     - ``warp_data[266]``
    * - output hold slack
      - fast
-     - +44.6 ps
-     - ``warp_data[448]``
+     - +41.8 ps
+     - ``ring_out[3]``
+
+The limit on the spread is 5% of the period. Release 1.2 gave 10.8 ps
+against a limit of 62.5 ps, +143.6 ps of output setup slack from
+``core_reset.stage_one`` to ``rast_ready``, and +102.9 and +44.6 ps of
+output hold slack at ``warp_data[448]``. The worst output setup path of
+release 2.0 starts at the ``rst_n`` pin and is the assertion path of
+section 6, so every output path from ``clk``, those of the three
+reset-gated outputs among them, has at least +104.8 ps at the slow corner.
 
 5.2 Timing Models
 -----------------
@@ -473,9 +522,9 @@ listed below.
 The timing models measure every arc from the edge at the ``clk`` or
 ``ring_clk`` pin, so the block's clock tree is part of each arc. Input
 setup can therefore be negative, and input hold is large. The values below
-are read from the models of the ECO layout at 20 ps of clock and data slew
-and a 4 fF load by ``make eco-timing-figures``, and give the worst port of
-each group. Section 5.3 compares them with release 1.1.
+are read from the models at 20 ps of clock and data slew and a 4 fF load by
+``make doc-timing-figures``, and give the worst port of each group. Section
+5.3 compares the models with those of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -486,21 +535,21 @@ each group. Section 5.3 compares them with release 1.1.
      - Hold, slow
      - Hold, fast
    * - ``rast_valid``, ``rast_data`` (305 of 321 bits)
-     - 297.1 ps
-     - 137.2 ps
-     - 110.3 ps
+     - 272.4 ps
+     - 163.2 ps
+     - 120.8 ps
    * - depth-unit inputs (78 bits)
-     - 243.2 ps
-     - 127.6 ps
-     - 108.6 ps
+     - 107.6 ps
+     - 165.3 ps
+     - 116.5 ps
    * - ``warp_ready``
-     - 275.4 ps
-     - 135.4 ps
-     - 108.9 ps
+     - 259.0 ps
+     - 147.1 ps
+     - 115.2 ps
    * - ``ring_in``, to ``ring_clk``
-     - 369.6 ps
-     - 24.2 ps
-     - 30.2 ps
+     - 307.0 ps
+     - 11.5 ps
+     - 17.6 ps
 
 The clock-to-output arcs are listed below in the same way.
 
@@ -512,221 +561,226 @@ The clock-to-output arcs are listed below in the same way.
      - Latest, slow
      - Earliest, fast
    * - ``rast_ready``
-     - 840.4 ps
-     - 288.0 ps
+     - 610.0 ps
+     - 280.1 ps
    * - ``dep_retest_valid``, ``dep_retest_data``
-     - 751.6 ps
-     - 213.4 ps
+     - 598.7 ps
+     - 217.6 ps
    * - ``warp_valid``, ``warp_data`` (417 of 577 bits)
-     - 824.3 ps
-     - 211.7 ps
+     - 641.3 ps
+     - 215.9 ps
    * - ``ring_out``, from ``ring_clk``
-     - 607.8 ps
-     - 124.9 ps
+     - 425.7 ps
+     - 106.5 ps
+
+The minimum period of ``clk``, the setup arcs of the reset pins and the
+combinational arcs from the reset pins are listed below at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` minimum period
+     - 1082.9 ps
+     - 787.1 ps
+     - 627.6 ps
+   * - ``rst_n`` setup to ``clk``
+     - 693.8 ps
+     - 472.6 ps
+     - 344.7 ps
+   * - ``ring_rst_n`` setup to ``ring_clk``
+     - 352.4 ps
+     - 241.0 ps
+     - 178.1 ps
+   * - ``rst_n`` to ``rast_ready``
+     - 453.2 ps
+     - 319.4 ps
+     - 239.3 ps
+   * - ``rst_n`` to ``warp_valid``
+     - 482.4 ps
+     - 335.1 ps
+     - 248.8 ps
+   * - ``rst_n`` to ``dep_retest_valid``
+     - 484.1 ps
+     - 343.5 ps
+     - 260.8 ps
+   * - ``ring_rst_n`` to ``ring_out``
+     - 262.7 ps
+     - 188.1 ps
+     - 145.0 ps
 
 Some port bits have no arc. Bits 155 to 148 and 315 to 308 of ``rast_data``,
 the low eight bits of each quad's sequence number, are not read. Bits 71 to
 52 of each warp lane are reserved and tied low. ``scan_en`` and ``test_mode``
 are held at 0 by the functional constraints. The reset pins have a setup arc
-from their one-cycle bound (774.6 ps for ``rst_n`` and 552.2 ps for
-``ring_rst_n`` at the slow corner) and no hold arc, and each has the
-combinational arcs of section 6. The scan ports keep only their functional
-bound, so scan timing must be taken from the ``shift`` SDC view. The slow
-model gives a minimum period of 1,209.5 ps on ``clk``, which is an estimate
-(section 2.2).
+from their one-cycle bound and no hold arc, and each has the combinational
+arcs above. The scan ports keep only their functional bound, so scan timing
+must be taken from the ``shift`` SDC view. The minimum period of the slow
+model, 1,082.9 ps against the 1,111 ps period, is an estimate (section 2.2).
+The slow model of release 1.2 gave 1,209.5 ps.
 
 Read as a cell of a small top under the same port budgets, the slow model
-gives the routed ECO block's worst setup and hold slack of every interface
-and direction within 1.2 ps (``make eco-timing-model``, with the method of
-WFU Layout Runs, run 11).
+gives the routed block's worst setup and hold slack of every interface and
+direction within 0.9 ps (``make check-timing-model``). The largest
+difference, 0.88 ps, is in the setup slack of ``ring_out``.
 
-5.3 Changes in Release 1.2
---------------------------
+5.3 Changes against Release 1.2
+-------------------------------
 
-The ECO changes the timing models at more ports than the two inputs that
-the stall events read. The models of the ECO layout were compared with
-those of run 14 at each corner by ``scripts/timing_model_changes.py``. For
-every port it reads the pin capacitance and the largest value of every
-table of every arc, and it lists each figure that moves by more than
-0.001 fF or 0.1 ps. It lists 984 ports at the slow corner, 441 at the
-typical corner and 388 at the fast corner. Every port that it does not
-list at a corner keeps its pin capacitance within 0.001 fF, and the largest
-value of every table that it compares within 0.1 ps, at that corner.
+Release 2.0 is a new layout, not an ECO, so the timing models change at
+every port that has an arc. The models of release 2.0 were compared with
+those of release 1.2 (commit ``69eb314``) at each corner by
+``scripts/timing_model_changes.py``, and ``make doc-port-changes`` writes
+the lists to ``doc/port_changes/slow.txt``, ``typical.txt`` and
+``fast.txt``. For every port the script reads the pin capacitance, and for
+each related pin the smallest and the largest value of every delay and check
+table of its arcs, and it lists each figure that moves by more than
+0.001 fF or 0.1 ps. The lists call the smallest value the earliest arc and
+the largest the latest arc. For an output they are its earliest and its
+latest path. For an input they are taken over its setup and hold tables
+together.
 
-The comparison has two limits. An arc is known to it by its related pin,
-its timing type and its table, so where an output has two arcs of one kind,
-for its earliest and its latest path, only the second, the latest path, is
-compared. Many outputs have such pairs from their clock, and
-``rast_ready``, ``warp_valid``, ``dep_retest_valid`` and ``ring_out`` from
-their reset, so the earliest arcs of the outputs are not covered by the
-figures below. Section 5.2 gives the earliest arc of each output group at
-the fast corner, at its worst port, which is within 0.9 ps of the 287.1,
-213.3, 211.6 and 124.9 ps of release 1.1 (``make doc-timing-figures``). The
-limit of 0.1 ps is also tested in floating point, so a change of exactly
-0.10 ps is listed at some figures and not at others. Of the listed ports,
-3 at the slow corner, 16 at the typical corner and 38 at the fast corner,
-all 22 depth-unit inputs at the fast corner among them, are listed for such
-changes alone.
+The comparison of release 1.2 had two faults, and both are fixed. It knew an
+arc by its related pin, its timing type and its table, so where an output
+had two arcs of one kind, only the latest path was compared, and it tested
+its steps in floating point. The script now keeps every arc, and it compares
+exact decimal steps of 0.1 ps and 0.001 fF.
 
-The single ports that the comparison lists are given below, except
-``scan_en`` and ``ring_clk``, which follow with the groups. A delay or check
-figure is the larger of the largest values of its rise and fall delay or
-constraint tables, in ps, and a capacitance is given in fF. The pin
-capacitance of ``warp_ready`` is unchanged within 0.001 fF.
+The lists name 1,154 of the 1,195 ports at the slow corner, 1,154 at the
+typical corner and 1,154 at the fast corner, the same ports at all three. No
+arc is added or removed at any port. The 41 ports that they do not name have
+no arc and keep their pin capacitance within 0.001 fF. They are the 16 bits
+of ``rast_data`` that are not read and 25 of the 160 reserved bits of
+``warp_data``. The other 135 reserved bits are listed for their pin
+capacitance alone.
+
+The three outputs that the core reset gates change most, because their
+release no longer runs through the reset tree of the core (section 6). Both
+arcs from ``clk`` and from ``rst_n`` are listed below for each, in ps, with
+the release 1.2 figure first.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 18 11 11 11 11 12 12
 
    * - Port
-     - Figure
-     - Slow, 1.1
+     - Arc
      - Slow, 1.2
-     - Typical, 1.1
+     - Slow, 2.0
      - Typical, 1.2
-     - Fast, 1.1
+     - Typical, 2.0
      - Fast, 1.2
-   * - ``rast_valid``
-     - setup
-     - 360.38
-     - 357.94
-     - 231.70
-     - 229.98
-     - 162.94
-     - 161.78
-   * - ``rast_valid``
-     - hold
-     - 91.93
-     - 94.45
-     - 92.77
-     - 94.61
-     - 94.89
-     - 96.08
-   * - ``rast_valid``
-     - capacitance
-     - 0.6790
-     - 0.6835
-     - 0.7068
-     - 0.7113
-     - 0.7496
-     - 0.7541
-   * - ``warp_ready``
-     - setup
-     - 331.40
-     - 333.09
-     - 212.42
-     - 213.66
-     - 147.40
-     - 148.41
-   * - ``warp_ready``
-     - hold
-     - 171.25
-     - 169.93
-     - 143.81
-     - 142.96
-     - 130.05
-     - 129.35
+     - Fast, 2.0
    * - ``rast_ready``
-     - from ``clk``
-     - 1,058.52
+     - earliest from ``clk``
+     - 487.98
+     - 456.31
+     - 355.42
+     - 337.47
+     - 281.91
+     - 271.33
+   * - ``rast_ready``
+     - latest from ``clk``
      - 1,072.56
-     - 732.90
+     - 866.29
      - 742.03
-     - 552.92
+     - 610.92
      - 559.13
+     - 466.63
    * - ``rast_ready``
-     - from ``rst_n``
-     - 644.89
+     - earliest from ``rst_n``
+     - 357.00
+     - 403.72
+     - 248.80
+     - 280.78
+     - 185.50
+     - 209.03
+   * - ``rast_ready``
+     - latest from ``rst_n``
      - 649.87
-     - 437.28
+     - 712.21
      - 440.52
-     - 320.81
+     - 488.71
      - 323.07
-   * - ``rast_ready``
-     - capacitance
-     - 0.2101
-     - 0.2135
-     - 0.2101
-     - 0.2135
-     - 0.2101
-     - 0.2135
+     - 361.33
    * - ``warp_valid``
-     - from ``clk``
-     - 1,123.67
+     - earliest from ``clk``
+     - 391.81
+     - 443.05
+     - 290.35
+     - 328.42
+     - 234.14
+     - 264.03
+   * - ``warp_valid``
+     - latest from ``clk``
      - 1,138.35
-     - 765.21
+     - 896.70
      - 774.74
-     - 568.77
+     - 630.94
      - 575.28
+     - 482.99
    * - ``warp_valid``
-     - from ``rst_n``
-     - 709.98
+     - earliest from ``rst_n``
+     - 325.73
+     - 411.11
+     - 229.93
+     - 287.17
+     - 171.09
+     - 215.01
+   * - ``warp_valid``
+     - latest from ``rst_n``
      - 715.61
-     - 469.60
+     - 740.73
      - 473.25
-     - 334.34
+     - 503.67
      - 336.94
+     - 368.42
    * - ``dep_retest_valid``
-     - from ``clk``
-     - 1,054.66
+     - earliest from ``clk``
+     - 396.97
+     - 461.91
+     - 295.39
+     - 341.05
+     - 238.25
+     - 274.24
+   * - ``dep_retest_valid``
+     - latest from ``clk``
      - 1,065.59
-     - 722.04
+     - 846.17
      - 729.27
-     - 539.25
+     - 599.08
      - 544.28
+     - 461.90
    * - ``dep_retest_valid``
-     - from ``rst_n``
-     - 640.79
+     - earliest from ``rst_n``
+     - 259.66
+     - 423.08
+     - 185.78
+     - 295.94
+     - 140.24
+     - 221.36
+   * - ``dep_retest_valid``
+     - latest from ``rst_n``
      - 642.67
-     - 426.35
+     - 724.76
      - 427.70
-     - 304.12
+     - 506.01
      - 305.21
-   * - ``rst_n``
-     - setup
-     - 831.36
-     - 833.61
-     - 556.18
-     - 557.79
-     - 398.52
-     - 399.79
-   * - ``rst_n``
-     - capacitance
-     - 1.2776
-     - 1.2938
-     - 1.3613
-     - 1.3774
-     - 1.4915
-     - 1.5077
-   * - ``test_mode``
-     - capacitance
-     - 6.4651
-     - 6.2266
-     - 6.5545
-     - 6.3439
-     - 6.6887
-     - 6.5206
-   * - ``clk``
-     - clock tree path, slowest sink
-     - 311.91
-     - 312.11
-     - 252.47
-     - 252.62
-     - 219.06
-     - 219.20
+     - 387.20
 
-At ``clk`` the comparison also lists the clock tree path to the fastest
-sink at the slow corner, from 274.41 to 274.52 ps, and one table of the
-minimum pulse width at the typical and fast corners, the rise table from
-60.55 to 61.76 ps and the fall table from 97.62 to 98.68 ps. The minimum
-period of ``clk`` is unchanged.
+The pin capacitance of ``rast_ready`` falls from 0.214 to 0.200 fF and that
+of ``dep_retest_valid`` from 0.211 to 0.185 fF at every corner, and that of
+``warp_valid`` is unchanged within 0.001 fF.
 
-The port groups are summarized below, with the number of ports that the
-comparison lists at each corner and the range of the changes, in ps unless
-a capacitance is named. A range that starts or ends at 0.10 ps holds
-changes of exactly that size (see above). Arcs from the clock are the
-latest paths only. ``ring_in`` and ``ring_rst_n`` are not listed at any
-corner.
+The other ports are summarized below by interface, with the number of ports
+that the lists name at each corner and the range of the change of their
+latest arc from their clock, in ps, or of their pin capacitance where a
+capacitance is named. A port whose latest arc moves by 0.1 ps or less is
+counted but adds nothing to the range.
 
 .. list-table::
    :header-rows: 1
@@ -736,53 +790,98 @@ corner.
      - Slow
      - Typical
      - Fast
-   * - ``rast_data``
-     - 304 ports, setup -3.67 to +1.39, hold -1.52 to +3.34
-     - 302 ports, setup -2.27 to +0.80, hold -1.01 to +2.08
-     - 293 ports, setup -1.73 to +0.57, hold -0.71 to +1.56
-   * - ``warp_data``
-     - 408 ports, -1.11 to +8.98
-     - 28 ports, -0.74 to +5.97
-     - 26 ports, -0.47 to +3.98
-   * - ``dep_retest_data``
-     - 144 ports, +0.10 to +0.23
-     - 36 ports, +0.10 to +0.16
-     - 5 ports, +0.10 to +0.12
+   * - ``rast_valid``, ``rast_data``
+     - 305 ports, -107.29 to +68.41
+     - 305 ports, -47.00 to +68.75
+     - 305 ports, -37.71 to +54.43
    * - depth-unit inputs
-     - 78 ports, setup -0.13 to -0.10, hold +0.11 to +0.15
-     - 33 ports, setup -0.11 to -0.10, hold +0.10 to +0.11
-     - 22 ports, hold +0.10
-   * - ``scan_in``
-     - 16 ports, setup -2.73 to +31.52
-     - 15 ports, setup -1.74 to +20.27
-     - 15 ports, setup -1.63 to +13.25
-   * - ``scan_out``
-     - 17 ports, +0.17 to +2.15
-     - 17 ports, +0.12 to +1.41
-     - 17 ports, +0.11 to +0.97
+     - 78 ports, -126.13 to +59.60
+     - 78 ports, -40.73 to +42.71
+     - 78 ports, -7.53 to +31.24
+   * - ``dep_retest_data``
+     - 144 ports, -199.53 to +27.48
+     - 144 ports, -118.22 to +32.13
+     - 144 ports, -73.80 to +30.54
+   * - ``warp_ready``
+     - 1 port, -28.60
+     - 1 port, -13.94
+     - 1 port, -5.94
+   * - ``warp_data``
+     - 551 ports, -162.15 to -13.51
+     - 551 ports, -93.12 to +5.70
+     - 551 ports, -55.54 to +14.23
+   * - ``ring_in``
+     - 16 ports, -100.01 to +48.84
+     - 16 ports, -59.43 to +31.49
+     - 16 ports, -32.69 to +22.94
    * - ``ring_out``
-     - 7 ports, from ``ring_clk`` +0.10 to +0.12, from ``ring_rst_n``
-       +0.11 to +0.13
-     - none
-     - none
-   * - ``ring_clk``
-     - capacitance +0.0024 fF
-     - capacitance +0.0025 fF
-     - capacitance +0.0025 fF
-   * - ``scan_en``
-     - capacitance -0.0091 fF
-     - capacitance -0.0091 fF
-     - capacitance -0.0091 fF
+     - 16 ports, from ``ring_clk`` -241.19 to -237.06, from ``ring_rst_n``
+       -218.77 to -214.65
+     - 16 ports, from ``ring_clk`` -138.14 to -135.65, from ``ring_rst_n``
+       -128.95 to -126.37
+     - 16 ports, from ``ring_clk`` -84.49 to -82.94, from ``ring_rst_n``
+       -66.87 to -65.28
+   * - ``scan_in``
+     - 17 ports, -68.58 to +15.11
+     - 17 ports, -48.32 to +11.46
+     - 17 ports, -30.23 to +9.68
+   * - ``scan_out``
+     - 17 ports, -203.53 to +4.93
+     - 17 ports, -124.27 to +18.05
+     - 17 ports, -80.69 to +22.92
+   * - ``rst_n``, setup
+     - -91.09
+     - -50.42
+     - -23.54
+   * - ``ring_rst_n``, setup
+     - -225.42
+     - -127.99
+     - -79.34
+   * - ``clk``, minimum period
+     - -126.55
+     - -86.73
+     - -61.41
+   * - ``clk``, slowest clock tree path
+     - +8.05
+     - +6.74
+     - +5.37
+   * - ``ring_clk``, slowest clock tree path
+     - -16.45
+     - -10.17
+     - -8.57
+   * - ``ring_clk``, minimum period
+     - -248.97
+     - -145.93
+     - -91.05
+   * - ``clk``, capacitance
+     - +0.747 fF
+     - +0.748 fF
+     - +0.747 fF
+   * - ``ring_clk``, capacitance
+     - -1.251 fF
+     - -1.251 fF
+     - -1.251 fF
+   * - ``scan_en``, capacitance
+     - +6.561 fF
+     - +6.614 fF
+     - +6.695 fF
+   * - ``test_mode``, capacitance
+     - +11.353 fF
+     - +11.486 fF
+     - +11.684 fF
 
-The ``scan_in`` and ``scan_out`` counts include bit 16, which is listed
-only for its pin capacitance, and at the typical and fast corners
-``scan_in[0]``, listed in the same way. The pin capacitance moves at the
-same bits at every corner: at 15 bits of ``rast_data``, within -0.0053 to
-+0.0064 fF, at 15 bits of ``warp_data``, within -0.0047 to +0.0022 fF, at
-``scan_in`` bits 0, 5 to 7 and 16, within -0.0028 to +0.0020 fF, and at
-``scan_out`` bits 0, 4 to 7 and 16, within -0.0055 to +0.0022 fF. The
-chip-level timing of the rasterizer and shader-core handshakes and of the
-depth unit's re-test valid must be taken from the models of release 1.2.
+The ``warp_data`` counts include the 135 reserved bits that are listed for
+their capacitance alone, and the ranges cover the 416 bits that have arcs.
+The ``scan_in`` and ``scan_out`` ranges include bit 16, whose arcs are from
+``ring_clk``. Most data ports move both ways, because every register and
+repeater behind the pins was placed again. At ``scan_en`` and ``test_mode``
+the capacitance grows to 16.3 and 17.6 fF at the slow corner, from 9.8 and
+6.2 fF, and the pin of ``rst_n`` falls from 1.29 to 0.68 fF. The chip's
+drivers of these static pins should be checked against the new loads.
+
+The lists give every port with its capacitance and the earliest and the
+latest arc from each related pin, before and after, and the chip-level
+timing of every port must be taken from the models of release 2.0.
 
 6. Resets
 =========
@@ -821,41 +920,57 @@ Specification, section 10, and WFU Block Specification, section 6).
 
 ``rst_n`` is the shader-core partition reset, which the rasterizer, the
 depth unit and the shader core share, so a core reset discards work on both
-sides of every core port. The timing models give the combinational arcs from
-``rst_n`` to ``rast_ready``, ``warp_valid`` and ``dep_retest_valid`` as
-392.4 ps, 376.1 ps and 303.6 ps, and from ``ring_rst_n`` to ``ring_out`` as
-392.0 ps, at the slow corner (``make eco-timing-figures``).
+sides of every core port.
+
+``rast_ready``, ``warp_valid`` and ``dep_retest_valid`` are ANDed after
+their flops with the core reset, so that the assertion of ``rst_n`` reaches
+the pins at once. In release 2.0 the core reset synchronizer keeps one first
+stage, which alone samples ``rst_n``, and has three copies of its second
+stage, one for each of these outputs. Each copy and its gate stand beside
+the output's pins, and the gate takes ``rst_n``, ``test_mode``, the first
+stage and the copy, so it computes the same term as the synchronizer's
+output (WFU Block Specification, section 14.6). Each copy samples the first
+stage on the same edge as the second stage, so the three outputs are
+released in the same cycle as the rest of the core, as in release 1.2. No
+multicycle path is used. The release no longer runs through the reset tree
+of the core's registers, so the latest arcs from ``clk`` of the three
+outputs are 206 to 242 ps shorter at the slow corner (section 5.3). The
+assertion now runs from the ``rst_n`` pin on the west edge to the three
+gates on the north and east edges, so the arcs from ``rst_n`` are longer, at
+453.2, 482.4 and 484.1 ps at the slow corner (section 5.2), against 392.4,
+376.1 and 303.6 ps in release 1.2. The arc from ``ring_rst_n`` to
+``ring_out`` is 262.7 ps, against 392.0 ps.
 
 7. Scan
 =======
 
 Every flop outside the synchronizers is an ``SDFHx1`` scan flop, 12,843 in
-all, in 16 core chains and one ring chain. The 12 flops of the synchronizers
-stay plain and lie outside every chain. The 1.1 flow stitches the chains by
-location after the first global placement, and stitches them again by
-clock leaf once the clock trees are built, so that nearly every link
-joins two flops on one leaf net of the tree (WFU Block Specification,
-section 8). The core leaves are taken from south to north and cut into 16
-chains of equal length. Each chain visits its leaves east along the lower
-half of its band and west along the upper half, with the leaves under one
-parent net kept together, and takes each leaf's flops nearest first. The
-ring chain is ordered in the same way.
+all, in 16 core chains and one ring chain (``make doc-layout-figures``). The
+15 flops of the synchronizers stay plain and lie outside every chain. They
+are the 12 of release 1.2 and the three copies of the core reset
+synchronizer's second stage (section 6). The chains are stitched by location
+after the first global placement, and again by clock leaf once the clock
+trees are built, so that nearly every link joins two flops on one leaf net
+of the tree (WFU Block Specification, section 8). The core leaves are taken
+from south to north and cut into 16 chains of equal length. Each chain
+visits its leaves east along the lower half of its band and west along the
+upper half, with the leaves under one parent net kept together, and takes
+each leaf's flops nearest first. The ring chain is ordered in the same way.
+In the layout of release 2.0, 12,361 of the 12,826 links join two flops on
+one leaf, against 12,327 in release 1.2 (``make doc-layout-figures``).
 
-Release 1.2 keeps these chains. The ECO splices each of its 34 new flops
-into the nearest link of a core chain, three into each of chains 4 and 5
-and two into each other core chain, and leaves the ring chain as it is
-(WFU Block Specification, section 13.3). Every 1.1 flop keeps its chain and
-its place in the order of its chain. In the ECO layout 12,327 of the 12,826
-links join two flops on one leaf, against 12,342 of 12,792 in release 1.1
-(``make eco-layout-figures``). Every core chain is longer than in release
-1.1, so test patterns must be made from the chain list of release 1.2,
-``build/wfu_eco/scan_chains.txt``, which the first ECO stage writes.
+Every chain ends on a flop that loads a value in reset. Where the stitching
+moves a chain's end to such a flop, it joins the flop to the path towards
+the scan output at the first pin that serves that output alone, past an
+even number of inverters (WFU Layout Runs, run 21).
 
-``SDFHx1`` has only an inverted output, so every flop of a chain inverts,
-and a chain with an odd number of flops inverts the pattern from ``scan_in``
-to ``scan_out``. The chains of release 1.2 are listed below, from that chain
-list. Chains 4 and 5 now hold an odd number of flops and invert, which
-they did not in release 1.1, when every core chain held 796 flops.
+The chains of release 2.0 are stitched afresh on its own placement, so test
+patterns must be made from its chain list, ``build/wfu/scan_chains.txt``,
+which the clock tree stage writes. ``SDFHx1`` has only an inverted output,
+so every flop of a chain inverts, and a chain with an odd number of flops
+inverts the pattern from ``scan_in`` to ``scan_out``. The chains of release
+2.0 are listed below, from that chain list. Chains 7 and 15 hold 799 flops
+and invert, where in release 1.2 chains 4 and 5 did.
 
 .. list-table::
    :header-rows: 1
@@ -866,13 +981,13 @@ they did not in release 1.1, when every core chain held 796 flops.
      - Clock
      - Flops each
      - Output inverted
-   * - 0 to 3, 6 to 15
+   * - 0 to 6, 8 to 14
      - ``scan_in`` and ``scan_out`` bits of the same number
      - ``clk``
      - 798
      - no
-   * - 4, 5
-     - ``scan_in[4]``, ``scan_out[4]``, ``scan_in[5]``, ``scan_out[5]``
+   * - 7, 15
+     - ``scan_in[7]``, ``scan_out[7]``, ``scan_in[15]``, ``scan_out[15]``
      - ``clk``
      - 799
      - yes
@@ -889,16 +1004,14 @@ reach the flops directly. A full load of the core chains takes 799 cycles,
 ``rst_n`` at its south end, each core chain in its own band from south to
 north, and ``scan_en`` and ``test_mode`` between chains 7 and 8. The
 project's scan shift simulation passed through all 17 chains of the final
-netlist of the ECO layout and checked 1,828 output bits (``make
-eco-check-scan``).
+netlist and checked 1,828 output bits (``make check-scan``).
 
 In the ``func`` mode ``scan_en`` and ``test_mode`` must be held at 0. Each
-``scan_out`` bit then follows the last flop of its chain. The ECO places no
-new flop at the end of a chain, and every chain ends on a flop that loads a
+``scan_out`` bit then follows the last flop of its chain, which loads a
 value in reset. Each ``scan_out`` bit is therefore known once both resets
-have been applied, as the four-state reset check showed on the final
-netlist of run 14 and again on that of the ECO layout (``make
-eco-check-reset-x``). No chip logic should use ``scan_out`` outside test.
+have been applied, as the four-state reset check showed on the RTL and on
+the final netlist (``make check-reset-x``). No chip logic should use
+``scan_out`` outside test.
 
 8. Power and IR Drop
 ====================
@@ -907,42 +1020,58 @@ eco-check-reset-x``). No chip logic should use ``scan_out`` outside test.
 ---------
 
 Power was measured at the typical corner in the ``func`` mode on the
-testbench's workload run, 10,984 ns at the 1.25 ns
-clock, with 3 mW added for each macro at full access rate. The run of the
-patched testbench is 300 ns longer than that of release 1.1, because its
-closing counter check reads two more indices. The figures of sign-off in
-run 18 are listed below.
+testbench's workload run, with 3.375 mW added for each macro at full access
+rate (WFU Block Specification, section 14.8). The run takes 8,614 ns. The
+testbench steps in whole picoseconds, so its clock runs at 1.112 ns against
+the 1.111 ns of the constraints, and the run lasts about 7,747 cycles. The
+run of release 1.2 took 10,984 ns at 1.25 ns, 8,787 cycles. The same test
+and seed take 1,040 cycles fewer at 900 MHz and carry 6,722 quads against
+6,647, because the testbench times its ring traffic in nanoseconds, so the
+core traffic meets it in other cycles. The two runs are therefore compared
+by their energy a cycle, 74.4 pJ against 73.9 pJ (576.5 nJ and 649.5 nJ
+over the runs). The figures of the recording sign-off of run 22 are listed
+below against those of release 1.2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Part
-     - Power at TT
+     - Power at TT, 2.0
+     - Power at TT, 1.2
    * - sequential cells
+     - 11.29 mW
      - 9.93 mW
    * - clock network
+     - 4.80 mW
      - 4.14 mW
    * - combinational cells
+     - 3.40 mW
      - 2.77 mW
    * - macros, typical Liberty power
+     - 20.43 mW
      - 18.29 mW
-   * - macros, 3 mW each
-     - 24.00 mW
+   * - macros, added for full access rate
+     - 27.00 mW, 3.375 mW each
+     - 24.00 mW, 3 mW each
    * - total
+     - 66.92 mW
      - 59.13 mW
 
-Leakage accounts for 1.17 mW of the total. The activity comes from a
-simulation without cell delays, so glitch power is not included. The macro
-power, and with it the total, is an estimate (section 2.2).
+Leakage accounts for 1.20 mW of the total, against 1.17 mW. The cells and
+the macros' Liberty power together draw 39.92 mW, 14% more than the
+35.13 mW of release 1.2, against 12.5% more clock edges a second. The
+activity comes from a simulation without cell delays, so glitch power is not
+included. The macro power, and with it the total, is an estimate
+(section 2.2).
 
 8.2 IR Drop
 -----------
 
 Static IR drop was analysed at that power with ideal supplies at the 11 M9
-straps of each net. The limit is 2% of the supply on each rail (WFU Block
-Specification, section 10.2). The results of sign-off in run 18 are listed
-below.
+straps of each net. The specification's limit is 2% of the supply on each
+rail (WFU Block Specification, section 14.8). The results of the recording
+sign-off of run 22 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -953,16 +1082,19 @@ below.
      - Share
      - Worst point
    * - VDD
-     - 6.50 mV
-     - 0.93%
+     - 7.30 mV
+     - 1.04%
      - ``held_quads.banks[3].low_half.macro``, at (205.946, 23.328) um
    * - VSS
-     - 5.87 mV
-     - 0.84%
+     - 6.58 mV
+     - 0.94%
      - ``held_quads.banks[3].high_half.macro``, at (228.680, 22.944) um
 
-The drop of the chip's own grid down to the block's M9 straps adds to these
-figures, so the chip must keep its part within what is left of the limit.
+Release 1.2 gave 0.93% on VDD and 0.84% on VSS at 3 mW for each macro, at
+the same two points. The grid is unchanged, and the drop rose with the
+power. The drop of the chip's own grid down to the block's M9 straps adds
+to these figures, so the chip must keep its part within what is left of the
+limit.
 
 9. Memory Release
 =================
@@ -971,8 +1103,8 @@ The memory release withdraws ``fakeram_256x128``. At build time
 ``make macros`` lists the kit's SRAM and register-file macros, removes that
 shape and nothing else, and writes the derived macro list. The list holds
 17 shapes, each with its LEF and its typical Liberty view (``make
-eco-layout-figures``), and the flow reads macro views only from it. The ECO
-reads the same list as release 1.1. The list is a hand-off view
+doc-layout-figures``), and the flow reads macro views only from it. Release
+2.0 reads the same list as release 1.2. The list is a hand-off view
 (section 2.1).
 
 The pending-quad buffer is rebanked onto eight ``fakeram_256x64`` macros, two
@@ -983,9 +1115,8 @@ Specification, section 3.2). The capacity is unchanged, since
 ``make check-macro`` searches the derived macro list and every netlist, DEF
 and GDS under the build folder, and fails if any of them holds the
 withdrawn macro. ``make check-selftest`` shows that the check fails on a
-netlist with the macro added. In run 18 the check searched 111 views, those
-of the 1.1 and the ECO build folders, and the list, and none held
-``fakeram_256x128``.
+netlist with the macro added. On the build of commit ``9630fec`` the check
+searched 89 views and the list, and none held ``fakeram_256x128``.
 
 10. East-Edge Pin Order
 =======================
@@ -993,6 +1124,7 @@ of the 1.1 and the ECO build folders, and the list, and none held
 The warp bus leaves on the east edge above the macro row, facing the shader
 core. From south to north the pins are ``warp_valid``, ``warp_ready``, then
 ``warp_data[0]`` to ``warp_data[575]`` in bit order, on M4 and M6 in turn.
+Release 2.0 leaves this order unchanged.
 
 Lane *i* of the eight lanes occupies ``warp_data[72 i + 71 : 72 i]``, so the
 lanes follow each other from south to north. The lanes are listed below.
@@ -1071,15 +1203,22 @@ are repeated below, with the bits of the last lane.
      - 71 to 52
      - 575 to 556
 
-The table of every east-edge pin, with its layer and position, is generated
-from the 1.1 layout by ``make doc-pins`` and included below. Release 1.2
-leaves it unchanged. ``make eco-pins`` writes the table again from the ECO
-layout and finds it equal to the included table, byte for byte. The pin
-order and every pin's layer and position are therefore those of releases
-1.0 and 1.1, pin for pin.
+
+The table of every east-edge pin, with its layer and position, was generated
+from the layout of release 1.1 by ``make doc-pins`` and is included below.
+Releases 1.2 and 2.0 leave it unchanged. ``make check-east-edge-pins``
+writes the table again from the final layout of release 2.0 and finds it
+equal to the included table, byte for byte. ``make check-pins`` compares the
+final layout with the pin table of release 1.2,
+``tests/cases/pin_table_1.2.txt``, and finds the outline, the 1,195 signal
+pins in order on four edges, the 22 M9 supply straps and the eight macros
+equal to it. The ``[frozen]`` check of the recording sign-off of run 22 starts from a DEF that the build writes from the same table, and
+finds no change to the pins, the pin order or the outline. The pin order and
+every pin's layer and position are therefore those of releases 1.0 to 1.2,
+pin for pin.
 
 .. include:: east_edge_pins.rst
 
 The shader-core owner's acceptance of this pin order is one of the block's
-exit criteria. It is the only one that waits on the owner, and the project
-cannot record it itself.
+exit criteria, and it is still open. It is the only one that waits on the
+owner, and the project cannot record it itself.

@@ -188,6 +188,4 @@ Placed timing is +6.5 ps, so the RTL is frozen for 2.0 at ``3cc7d56``.
 
 The sign-off of this layout is run 22. The variants A to B4 were laid out on
 the floating outline of the netlist, not on the fixed one, so their
-figures only compare the settings. The port buffer of ``dep_retest_valid``
-stands 31 um from its pin (3.35 fF on the pin in the timing model, against
-0.21 fF in 1.2); it was not moved.
+figures only compare the settings.
