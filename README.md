@@ -257,7 +257,7 @@ check.
 | Target | What it builds or checks | Time on this machine |
 |---|---|---|
 | `make` | macro list, synthesis, the layout to GDS, its hand-off views in `build/wfu/views/` and the start DEF of the pin table, at 4 threads | 12 minutes (runs/22) |
-| `make ci` | the checks above, as CI runs them | not yet timed on 2.0 |
+| `make ci` | the checks above, as CI runs them | 12 minutes (`.ci/run` on a clean clone of `ffff8f6`) |
 | `make signoff` | `make`, each own check on the final layout and the sign-off command on `signoff/wfu_900mhz.toml` at 12 cores, one result line each; `SIGNOFF_FLAGS` passes `--record` or `--release` | 117 minutes (runs/22) |
 | `make equivalence EQUIV_STAGE=final EQUIV_NETLIST=build/wfu/final/wfu_final.v` | proof of the final netlist against the RTL | |
 | `make check-scan`, `make check-reset-x` | scan shift through all 17 chains, four-state reset check | |
