@@ -102,8 +102,8 @@ The sign-off command's result for each check is listed below.
        markers in 14 rules that stock blocks break too are not judged
    * - clocks, sdc, constrained, exceptions
      - pass
-     - port register spread 11.2 ps at SS against 55.6 ps over 1,244 port
-       registers; clock pin slew 43.8 ps at TT against 60 ps; 24
+     - port register spread 10.5 ps at SS in ``func`` against 55.6 ps over
+       1,244 port registers (11.2 ps in ``shift``); clock pin slew 43.8 ps at TT against 60 ps; 24
        exceptions, each with its reason
    * - goals
      - pass
@@ -189,9 +189,9 @@ Release 1.2 is run 18, release 2.0 this run.
    * - ``clk`` insertion and skew at SS
      - 271.5 ps, 27.0 ps
      - 285.0 ps, 31.7 ps
-   * - port register spread at SS
+   * - port register spread at SS, ``func``
      - 10.8 ps
-     - 11.2 ps
+     - 10.5 ps
    * - hold buffers
      - 2,694
      - 2,891

@@ -224,7 +224,7 @@ Run 22 built the layout of run 21 again, byte for byte.
 | Clock insertion delay over every sink, macros included | <= 350 ps | `clk` 285.0 ps, `ring_clk` 113.4 ps at SS | `make layout-clock-check`, runs/22 |
 | Clock skew over every sink | <= 80 ps | `clk` 31.7 ps over 12,787 sinks, `ring_clk` 13.7 ps at SS | `make layout-clock-check`, runs/22 |
 | Clock pin slew | <= 60 ps at TT | 46.0 ps at TT; 63.2 ps at SS, reported only | `make layout-clock-check`, runs/22 |
-| Port register spread at SS | <= 55.6 ps | 11.2 ps | runs/22 |
+| Port register spread at SS | <= 55.6 ps in `func` | 10.5 ps over 1,244 port registers (11.2 ps in `shift`) | runs/22 |
 | Slew | <= 0.32 ns | 0.243 ns worst at SS, 0 pins over | runs/22 |
 | SLVT share of cells | <= 35% | 2.35% finished, 12.09% at placement (every stage in runs/21) | flow reports, runs/21 |
 | Starting utilization | 52% | 52.39% at the floorplan of the fixed outline, 55.06% finished | runs/21, runs/22 |
