@@ -224,3 +224,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,294
+   * - 23 release run of 2.0
+     - 88,131 cells and 8 macros
+     - GDS, ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +28.1 (flow); +39.7 sign-off
+     - 0
+     - +12.4 (flow); +11.1 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,294

@@ -22,7 +22,11 @@ Release 2.0, the 900 MHz grade, passed its recording sign-off: one
 with an empty build folder, built the layout, ran every own check of the
 project and ended in `SIGNOFF PASS wfu_900mhz: 29 passed` for `signoff/wfu_900mhz.toml`, every own
 check passing (runs/22). Its figures are recorded in `runs/signoff.csv`, and
-the figures below come from it unless a row names another run. The release run of the release commit with `--release` is under way and not yet recorded, so 2.0 is not yet released.
+the figures below come from it unless a row names another run. The release run of the release
+commit `ffff8f6` with `--release` passed with the same layout, byte for
+byte, and every recorded figure matched (`SIGNOFF PASS wfu_900mhz: 30 passed`, runs/23),
+so 2.0 is **signed off** and released as commit `ffff8f6`. The commits
+after it change documents and run records only.
 
 Release 1.2 stays signed off and released as the 0.8 GHz grade (commit
 `69eb314`, runs/18 and runs/19).
@@ -104,8 +108,11 @@ Release 2.0 is a new implementation of the block for a 1.111 ns core clock
 (doc/specification.rst, section 14). It has the function of 1.2, counters 9
 and 10 included, and the same outline, signal pins, pin order, M9 supply
 straps and eight macros. Its configuration is `signoff/wfu_900mhz.toml` on
-the locked `signoff/wfu_900mhz.limits.toml`. The recording sign-off of commit `02d295c` passed (runs/22); the
-release commit adds its recorded figures and the documents.
+the locked `signoff/wfu_900mhz.limits.toml`. Version 2.0 is commit `ffff8f6`. The recording sign-off of commit
+`02d295c` passed (runs/22), and the release run of `ffff8f6` passed
+(runs/23, 103 minutes); `ffff8f6` adds the recorded figures, run
+records, the README and the picture, none of which changes what `make`
+builds.
 
 The work went as follows:
 
