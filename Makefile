@@ -138,7 +138,8 @@ $(SYNTH_NETLIST): $(SYNTH_RUN)/done
 
 # flow/flow.mk holds the layout stages, run by $(PNR) from tools/tools.mk.
 # It reads the settings above and these, and provides the targets
-# layout-global-place (placed DEF and netlist with stitched chains),
+# layout-global-place (placed DEF and netlist with stitched chains and
+# spare cells),
 # layout-check (floorplan and scan targets), layout-final (routed DEF,
 # netlist and GDS), layout-views (hand-off views) and layout-clock-check
 LAYOUT_DIR     := $(BUILD)
@@ -156,11 +157,11 @@ include flow/pins.mk
 # selftest-port-changes
 include flow/port_changes.mk
 
-PLACED_DEF     ?= $(LAYOUT_DIR)/6_global_place.def
-PLACED_NETLIST ?= $(LAYOUT_DIR)/6_global_place.v
+PLACED_DEF     ?= $(LAYOUT_DIR)/6_1_spares.def
+PLACED_NETLIST ?= $(LAYOUT_DIR)/6_1_spares.v
 FINAL_NETLIST  ?= $(LAYOUT_DIR)/final/$(DESIGN)_final.v
 
-$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/6_global_place.odb
+$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/6_1_spares.odb
 
 # Global placement gate: unconstrained endpoints, constraints that match
 # nothing, illegal macros and unconnected supplies

@@ -155,6 +155,7 @@ foreach flavour {L R SL} {
 filler_placement $fillers
 global_connect
 check_placement
+check_spare_cells 1
 
 # --------------------------------------------------------------------------
 # Final layout

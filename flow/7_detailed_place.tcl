@@ -4,7 +4,7 @@
 
 source flow/kit.tcl
 read_libraries
-read_db $layout_dir/6_global_place.odb
+read_db $layout_dir/6_1_spares.odb
 read_constraints
 
 # --------------------------------------------------------------------------
@@ -25,6 +25,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_spare_cells
 estimate_parasitics -placement
 
 report_stage 7_detailed_place

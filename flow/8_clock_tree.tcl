@@ -502,6 +502,20 @@ check_placement
 foreach buffer $macro_buffers {
   set_dont_touch [get_cells [$buffer getName]]
 }
+
+# --------------------------------------------------------------------------
+# Spare cells kept
+# --------------------------------------------------------------------------
+
+# The tree builder rewires clock pins and refuses don't-touch instances, so
+# spares are marked only now, with their tie nets. Repair then neither
+# sizes nor removes them.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+check_spare_cells 1
 estimate_parasitics -placement
 
 report_clock_latency

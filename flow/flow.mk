@@ -76,7 +76,10 @@ $(LAYOUT_DIR)/5_scan.odb: flow/5_scan.tcl $(LAYOUT_DIR)/4_power.odb $(wildcard $
 $(LAYOUT_DIR)/6_global_place.odb: flow/6_global_place.tcl $(LAYOUT_DIR)/5_scan.odb
 	$(call run_stage,6_global_place)
 
-$(LAYOUT_DIR)/7_detailed_place.odb: flow/7_detailed_place.tcl $(LAYOUT_DIR)/6_global_place.odb
+$(LAYOUT_DIR)/6_1_spares.odb: flow/6_1_spares.tcl $(LAYOUT_DIR)/6_global_place.odb
+	$(call run_stage,6_1_spares)
+
+$(LAYOUT_DIR)/7_detailed_place.odb: flow/7_detailed_place.tcl $(LAYOUT_DIR)/6_1_spares.odb
 	$(call run_stage,7_detailed_place)
 
 $(LAYOUT_DIR)/8_clock_tree.odb: flow/8_clock_tree.tcl $(LAYOUT_DIR)/7_detailed_place.odb
@@ -250,7 +253,7 @@ layout-hold-report: $(HOLD_DIR)/13_eco.odb
 
 layout-floorplan: $(LAYOUT_DIR)/5_scan.odb
 
-layout-global-place: $(LAYOUT_DIR)/6_global_place.odb
+layout-global-place: $(LAYOUT_DIR)/6_1_spares.odb
 
 layout-place: $(LAYOUT_DIR)/7_detailed_place.odb $(LAYOUT_DIR)/7_detailed_place.png
 

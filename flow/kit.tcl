@@ -317,3 +317,29 @@ proc write_chain_record {chains} {
   }
   close $record
 }
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Every spare cell of the spare stage's list must still stand, fixed, in a
+# later stage. The database's LOCKED is FIXED in DEF. Don't-touch is set once the clock tree is built.
+proc check_spare_cells {{dont_touch 0}} {
+  set record [open $::layout_dir/spare_cells.txt]
+  set names  [lsearch -all -inline -not -regexp [split [string trim [read $record]] "\n"] {^#}]
+  close $record
+  set block [ord::get_db_block]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "spare cell $name is missing"
+    }
+    if {[$inst getPlacementStatus] ne "LOCKED"} {
+      error "spare cell $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {$dont_touch && ![$inst isDoNotTouch]} {
+      error "spare cell $name is not don't-touch"
+    }
+  }
+  puts "spare cells     [llength $names] in place"
+}
