@@ -225,10 +225,10 @@ check-selftest: $(SYNTH_NETLIST) $(MACRO_LIST)
 	  echo "check-selftest: the check passed a netlist that holds the withdrawn macro"; exit 1; \
 	fi && echo "check-selftest: the check failed on the bad netlist, as it must"
 
-# The withdrawn-macro, floorplan, clock tree, timing model, equivalence,
+# The withdrawn-macro, floorplan, chain membership, clock tree, timing model, equivalence,
 # hold-buffer, pin table and port change checks, each on a bad copy of its input and one
 # after another, also under -j. Outside continuous integration and sign-off.
-SELFTESTS := check-selftest selftest-floorplan selftest-clock-tree selftest-timing-model selftest-equivalence \
+SELFTESTS := check-selftest selftest-floorplan selftest-floorplan-chain selftest-clock-tree selftest-timing-model selftest-equivalence \
              selftest-hold-buffers selftest-pins selftest-port-changes
 
 .PHONY: selftest
@@ -286,7 +286,7 @@ endef
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "sign-off of release 2.0 at $$(git rev-parse HEAD 2>/dev/null || echo 'an unknown commit'), $(THREADS) layout threads, $(SIGNOFF_CORES) sign-off cores" \
+	@echo "sign-off of release 2.1 at $$(git rev-parse HEAD 2>/dev/null || echo 'an unknown commit'), $(THREADS) layout threads, $(SIGNOFF_CORES) sign-off cores" \
 	  | tee $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build,$(MAKE) all)
 	$(call signoff_step,equivalence,$(MAKE) equivalence EQUIV_STAGE=final EQUIV_NETLIST=$(FINAL_NETLIST))
@@ -297,6 +297,7 @@ signoff:
 	$(call signoff_step,reset-x,$(MAKE) check-reset-x)
 	$(call signoff_step,timing-model,$(MAKE) check-timing-model)
 	$(call signoff_step,hold-buffers,$(MAKE) layout-hold-report)
+	$(call signoff_step,spare-cells,$(MAKE) layout-spare-report)
 	$(call signoff_step,pin-order,$(MAKE) check-east-edge-pins)
 	$(call signoff_step,pins,$(MAKE) check-pins)
 	$(call signoff_step,sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS))

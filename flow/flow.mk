@@ -244,6 +244,23 @@ layout-hold-report: $(HOLD_DIR)/13_eco.odb
 	$(call run_script,checks/hold_buffers,hold_buffers,HOLD_DIR=$(HOLD_DIR))
 	@sed -n '/^hold buffers in/,$$p' $(LAYOUT_DIR)/logs/hold_buffers.log
 
+# Spare cells of the final layout by kind, cluster and unit, with their
+# reach, ties, clocks and status. The report is printed also when a rule
+# fails, and the target fails then.
+SPARE_DB     ?= $(LAYOUT_DIR)/13_eco.odb
+SPARE_REPORT := $(LAYOUT_DIR)/checks/spare_cells.txt
+
+.PHONY: layout-spare-report
+layout-spare-report: $(SPARE_DB)
+	@mkdir -p $(LAYOUT_DIR)/logs $(dir $(SPARE_REPORT))
+	@rm -f $(SPARE_REPORT)
+	@start=$$(date +%s); status=0; \
+	SPARE_DB=$(SPARE_DB) SPARE_REPORT=$(SPARE_REPORT) $(PNR) flow/checks/spare_cells.tcl \
+	  > $(LAYOUT_DIR)/logs/spare_cells.log 2>&1 || status=$$?; \
+	if [ -s $(SPARE_REPORT) ]; then cat $(SPARE_REPORT); else tail -n 30 $(LAYOUT_DIR)/logs/spare_cells.log; fi; \
+	if [ $$status -ne 0 ]; then echo "spare_cells failed, log $(LAYOUT_DIR)/logs/spare_cells.log"; exit 1; fi; \
+	echo "spare_cells done in $$(( $$(date +%s) - start )) s"
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
@@ -339,6 +356,20 @@ selftest-floorplan: $(CHECK_DB) tests/cases/warp_pin_moved.tcl
 	  $(MAKE) --no-print-directory layout-check CHECK_DB=$(FLOORPLAN_CASE)/moved_pin.odb,\
 	  $(FLOORPLAN_CASE)/check.log,\
 	  grep -E '^FAIL +pins warp_' $(FLOORPLAN_CASE)/check.log | grep -F '$(SELFTEST_PIN)')
+
+# One functional flop of the placed database taken out of its chain. The
+# check must fail on the chain membership and name that flop.
+CHAIN_CASE := $(SELFTEST_DIR)/floorplan_chain
+
+.PHONY: selftest-floorplan-chain
+selftest-floorplan-chain: $(CHECK_DB) tests/cases/flop_unchained.tcl
+	$(call make_case,$@,$(CHAIN_CASE),\
+	  CASE_INPUT=$(CHECK_DB) CASE_OUTPUT=$(CHAIN_CASE)/unchained_flop.odb CASE_FLOP=$(CHAIN_CASE)/flop.txt \
+	  $(PNR) tests/cases/flop_unchained.tcl)
+	$(call expect_failure,$@,\
+	  $(MAKE) --no-print-directory layout-check CHECK_DB=$(CHAIN_CASE)/unchained_flop.odb,\
+	  $(CHAIN_CASE)/check.log,\
+	  grep -A 1 -E '^FAIL +every scan flop chained ' $(CHAIN_CASE)/check.log | grep -F -f $(CHAIN_CASE)/flop.txt)
 
 # One core clock sink behind a chain of buffers in the final database
 CLOCK_CASE := $(SELFTEST_DIR)/clock_tree

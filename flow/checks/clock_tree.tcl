@@ -339,6 +339,45 @@ if {[llength $ring_sinks] > 0} {
 }
 
 # --------------------------------------------------------------------------
+# Spare flops among the sinks
+# --------------------------------------------------------------------------
+
+# Spare flops are sinks like any other and are counted in every figure
+# above. Their own arrivals are listed for the ECOs that will use them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    incr spare_flops
+  }
+}
+
+set spare_sinks 0
+foreach {clock clock_sinks} [list clk $sinks ring_clk $ring_sinks] {
+  set arrivals {}
+  set gated    0
+  foreach pin $clock_sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![string match spare_* [[$iterm getInst] getName]]} {
+      continue
+    }
+    incr spare_sinks
+    incr gated [behind_gate $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    note "$clock spare flop sinks" "none with an arrival"
+  } else {
+    note "$clock spare flop sinks" [format "%d, insertion %.1f to %.1f ps, %d behind clock gates" \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $gated]
+  }
+}
+check "spare flops among the sinks" [expr {$spare_flops > 0 && $spare_sinks == $spare_flops}] \
+  "$spare_sinks of $spare_flops spare flops on clk or ring_clk"
+
+# --------------------------------------------------------------------------
 # Verdict
 # --------------------------------------------------------------------------
 

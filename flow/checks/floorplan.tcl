@@ -347,15 +347,20 @@ proc is_synchronizer {name} {
   return 0
 }
 
+# Spare flops are scan flops by master, but serve no function until an
+# ECO uses them, so they are held to rules of their own below.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan_flops  {}
+set spare_flops {}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
     continue
   }
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] ne "NULL" && [string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[$inst findITerm SI] ne "NULL"} {
     lappend scan_flops $inst
   } else {
     lappend plain_flops $inst
@@ -459,6 +464,9 @@ foreach inst $scan_flops {
   }
 }
 check "every scan flop chained" [expr {[llength $unchained] == 0}] "[llength $scan_flops] scan flops, [llength $unchained] outside chains"
+if {[llength $unchained] > 0} {
+  puts "      outside chains: [join [lmap name [lrange $unchained 0 3] {string map {\\ ""} $name}]]"
+}
 
 # Scan enable reaches every scan flop through repeaters, without inversion.
 proc enable_root {iterm} {
@@ -489,6 +497,83 @@ foreach inst $scan_flops {
   }
 }
 check "scan enable" [expr {[llength $loose_enables] == 0}] "[llength $loose_enables] scan flops off scan_en [lrange $loose_enables 0 3]"
+
+# --------------------------------------------------------------------------
+# Spare flops
+# --------------------------------------------------------------------------
+
+# Tie-low net: a net driven by a TIELO cell
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# An ungated leaf reaches its clock port through buffers and inverters
+# alone, inverting an even number of times. Before the tree is built the
+# leaf is the port's own net.
+proc ungated_clock {iterm} {
+  set net        [$iterm getNet]
+  set inversions 0
+  set stages     0
+  while {$net ne "NULL" && $stages < 64} {
+    foreach bterm [$net getBTerms] {
+      return [expr {$inversions % 2 == 0 ? [$bterm getName] : ""}]
+    }
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    incr inversions [regexp {^(INV|CKINV)} [[$driver getMaster] getName]]
+    incr stages
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set spare_chained {}
+set spare_loose   {}
+set spare_clocks  {clk 0 ring_clk 0}
+set spare_gated   {}
+foreach inst $spare_flops {
+  set name   [string map {\\ ""} [$inst getName]]
+  set output [[$inst findITerm QN] getNet]
+  if {[dict exists $chained [$inst getName]] || ($output ne "NULL" && [llength [shift_loads $output 0]] > 0)} {
+    lappend spare_chained $name
+  }
+  foreach pin {D SI SE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![tied_low $iterm]} {
+      lappend spare_loose $name/$pin
+    }
+  }
+  set clock [ungated_clock [$inst findITerm CLK]]
+  if {$clock in {clk ring_clk}} {
+    dict incr spare_clocks $clock
+  } else {
+    lappend spare_gated $name
+  }
+}
+check "spare flops" [expr {[llength $spare_flops] > 0}] \
+  "[llength $spare_flops] spare flops, [dict get $spare_clocks clk] on clk, [dict get $spare_clocks ring_clk] on ring_clk"
+check "spare flops off chains" [expr {[llength $spare_chained] == 0}] \
+  "[llength $spare_chained] on or feeding a chain [lrange $spare_chained 0 3]"
+check "spare flop inputs tied low" [expr {[llength $spare_loose] == 0}] \
+  "D, SI and SE on tie-low nets, [llength $spare_loose] pins not [lrange $spare_loose 0 3]"
+check "spare flop clocks" [expr {[llength $spare_gated] == 0}] \
+  "ungated leaves of clk or ring_clk, [llength $spare_gated] flops not [lrange $spare_gated 0 3]"
 
 # --------------------------------------------------------------------------
 # Routing layers
