@@ -390,9 +390,23 @@ dict for {chain entry} $chains {
   }
   dict lappend groups [list $clock $length $inverting] $chain
 }
+
+# Chains of one clock, length and polarity, runs of numbers joined
 dict for {group numbers} $groups {
   lassign $group clock length inverting
-  set name [expr {[llength $numbers] == 1 ? "chain [lindex $numbers 0]" : "chains [lindex $numbers 0] to [lindex $numbers end]"}]
+  set runs {}
+  foreach number [lsort -integer $numbers] {
+    if {[llength $runs] && [lindex $runs end 1] == $number - 1} {
+      lset runs end 1 $number
+    } else {
+      lappend runs [list $number $number]
+    }
+  }
+  set listed [lmap run $runs {
+    lassign $run first last
+    expr {$first == $last ? $first : $last == $first + 1 ? "$first, $last" : "$first to $last"}
+  }]
+  set name "[expr {[llength $numbers] == 1 ? "chain" : "chains"}] [join $listed {, }]"
   figure $name "$clock, $length flops[expr {[llength $numbers] > 1 ? " each" : ""}], output inverted $inverting"
 }
 figure "links on one leaf" "[count $same_leaf] of [count $links]"
