@@ -1,5 +1,5 @@
 # ==========================================================================
-# own_checks.mk: scan and reset simulations, equivalence self-test
+# own_checks.mk: scan and reset simulations, equivalence self-test, mutant proof
 # ==========================================================================
 
 # --------------------------------------------------------------------------
@@ -147,3 +147,39 @@ selftest-equivalence: $(FINAL_NETLIST) $(SYNTH_NETLIST) tests/cases/netlist_gate
 	  exit 1; \
 	fi; \
 	echo "$@: PASS, the check failed on the bad copy"
+
+# --------------------------------------------------------------------------
+# Late flag control mutant
+# --------------------------------------------------------------------------
+
+# The control mutant with every late flag reset to 1 survives the bench.
+# The synthesized netlist, which equals the RTL, is proved against the
+# mutated copy from reset. The job's mode replace pairs no registers, so a
+# pass would show that no port tells the two apart. Only exit 0 passes.
+# On 2.0 the checker finds no relation between the two sets of flags, which
+# differ until each entry is first written, and ends without an answer
+# (exit 2) within the budget, so the target fails. With
+# tests/cases/prefetch_count_reset_one.patch as MUTANT_PATCH it must end in
+# exit 1. Outside CI and sign-off.
+MUTANT_PATCH    ?= tests/cases/late_flag_reset_one.patch
+MUTANT_DIR      ?= $(BUILD)/mutants/late_flag
+MUTANT_NETLIST  ?= $(SYNTH_NETLIST)
+MUTANT_STAGES   ?= $(SYNTH_STAGES)
+MUTANT_RTL       = $(addprefix $(MUTANT_DIR)/,$(RTL))
+
+.PHONY: prove-late-flag-mutant
+prove-late-flag-mutant: $(MUTANT_NETLIST) $(MACRO_LIST)
+	$(call require,$@,$(MUTANT_NETLIST) $(MUTANT_STAGES)/hints.lec $(MUTANT_PATCH))
+	@rm -rf $(MUTANT_DIR)
+	@mkdir -p $(MUTANT_DIR)
+	@cp -R $(RTL_DIR) $(MUTANT_DIR)/$(RTL_DIR)
+	@patch -d $(MUTANT_DIR) -p1 --quiet --no-backup-if-mismatch --reject-file=- < $(MUTANT_PATCH) \
+	  || { echo "$@: FAIL, $(MUTANT_PATCH) does not apply"; exit 1; }
+	@if diff -rq $(RTL_DIR) $(MUTANT_DIR)/$(RTL_DIR) > /dev/null; then \
+	  echo "$@: FAIL, $(MUTANT_PATCH) changes nothing"; exit 1; \
+	fi
+	@diff -r $(RTL_DIR) $(MUTANT_DIR)/$(RTL_DIR) > $(MUTANT_DIR)/mutation.diff || true
+	$(call prove_equivalence,$(MUTANT_DIR)/proof,$(MUTANT_NETLIST),$(MUTANT_STAGES),$(MUTANT_RTL))
+	@grep -F 'Verdict: EQUIVALENT (exit 0)' $(MUTANT_DIR)/proof/eqcheck.out > /dev/null \
+	  || { echo "$@: FAIL, no verdict line, log $(MUTANT_DIR)/proof/eqcheck.out"; exit 1; }
+	@echo "$@: PASS, $(MUTANT_PATCH) is not seen at the ports from reset"
