@@ -245,13 +245,14 @@ layout-hold-report: $(HOLD_DIR)/13_eco.odb
 	@sed -n '/^hold buffers in/,$$p' $(LAYOUT_DIR)/logs/hold_buffers.log
 
 # Spare cells of the final layout by kind, cluster and unit, with their
-# reach, ties, clocks and status. The report is printed also when a rule
-# fails, and the target fails then.
+# reach, ties, clocks and status, and their power at TT. The report is
+# printed also when a rule fails, and the target fails then.
 SPARE_DB     ?= $(LAYOUT_DIR)/13_eco.odb
+SPARE_SPEF   ?= $(VIEW_DIR)/wfu_typical.spef
 SPARE_REPORT := $(LAYOUT_DIR)/checks/spare_cells.txt
 
 .PHONY: layout-spare-report
-layout-spare-report: $(SPARE_DB)
+layout-spare-report: $(SPARE_DB) $(SPARE_SPEF)
 	@mkdir -p $(LAYOUT_DIR)/logs $(dir $(SPARE_REPORT))
 	@rm -f $(SPARE_REPORT)
 	@start=$$(date +%s); status=0; \
@@ -260,6 +261,8 @@ layout-spare-report: $(SPARE_DB)
 	if [ -s $(SPARE_REPORT) ]; then cat $(SPARE_REPORT); else tail -n 30 $(LAYOUT_DIR)/logs/spare_cells.log; fi; \
 	if [ $$status -ne 0 ]; then echo "spare_cells failed, log $(LAYOUT_DIR)/logs/spare_cells.log"; exit 1; fi; \
 	echo "spare_cells done in $$(( $$(date +%s) - start )) s"
+	$(call run_script,checks/spare_power,spare_power,SPARE_DB=$(SPARE_DB) SPARE_SPEF=$(SPARE_SPEF))
+	@sed -n '/^group /,$$p' $(LAYOUT_DIR)/logs/spare_power.log
 
 # --------------------------------------------------------------------------
 # Targets
