@@ -157,6 +157,10 @@ include flow/pins.mk
 # selftest-port-changes
 include flow/port_changes.mk
 
+# flow/metal_eco.mk holds the metal-only ECO rehearsal on a copy of the
+# final layout: metal-eco and metal-eco-signoff
+include flow/metal_eco.mk
+
 PLACED_DEF     ?= $(LAYOUT_DIR)/6_1_spares.def
 PLACED_NETLIST ?= $(LAYOUT_DIR)/6_1_spares.v
 FINAL_NETLIST  ?= $(LAYOUT_DIR)/final/$(DESIGN)_final.v
