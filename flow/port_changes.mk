@@ -31,8 +31,9 @@ port-changes: $(foreach corner,$(PORT_CHANGE_CORNERS),$(VIEW_DIR)/wfu_$(corner).
 
 # The small pair of models has a known answer. The second model counts in
 # ns and pF, and moves one arc by exactly 0.1 ps and one capacitance by
-# exactly 0.001 fF, which are not listed. A copy of it cut off inside the
-# cell must be refused.
+# exactly 0.001 fF, which are not listed. An output whose arc moves is
+# listed with both its earliest and latest arc. A copy of it cut off inside
+# the cell must be refused.
 PORT_CASE        = $(SELFTEST_DIR)/port_changes
 PORT_CASE_BEFORE = tests/cases/timing_model_small_before.lib
 PORT_CASE_AFTER  = tests/cases/timing_model_small_after.lib
@@ -41,12 +42,16 @@ define PORT_CASE_EXPECTED
 dep_retest_valid         arc added    rst_n            none -> 360.00..360.00 ps combinational positive_unate cell_fall #0
 dep_retest_valid         arc added    rst_n            none -> 350.00..350.00 ps combinational positive_unate cell_rise #0
 rast_ready               earliest arc clk            480.50 ->     480.61 ps
+rast_ready               latest arc   clk            830.69 ->     830.69 ps
 ring_out[0]              earliest arc ring_clk       300.00 ->     299.85 ps
+ring_out[0]              latest arc   ring_clk       650.00 ->     650.00 ps
 ring_out[1]              arc removed  ring_clk   640.00..640.00 ->       none ps rising_edge cell_fall #1
 ring_out[1]              arc removed  ring_clk   600.00..650.00 ->       none ps rising_edge cell_rise #1
+ring_out[1]              earliest arc ring_clk       300.00 ->     300.00 ps
 ring_out[1]              latest arc   ring_clk       650.00 ->     310.00 ps
 rst_n                    capacitance  -               0.500 ->      0.501 fF
 warp_ready               earliest arc clk             12.30 ->      12.40 ps
+warp_valid               earliest arc clk            600.00 ->     600.00 ps
 warp_valid               latest arc   clk            700.25 ->     700.36 ps
 endef
 export PORT_CASE_EXPECTED
@@ -85,9 +90,10 @@ selftest-port-changes: $(PORT_CHANGES) $(PORT_CASE_BEFORE) $(PORT_CASE_AFTER)
 
 # The lists of the integration notes are committed, and this rule is their
 # generator. BEFORE_VIEW_DIR holds the views of the release named by
-# BEFORE_RELEASE.
-BEFORE_RELEASE ?= release 1.2, commit 69eb314
-PORT_CHANGE_DOC_DIR := doc/port_changes
+# BEFORE_RELEASE. The lists of release 2.0 against release 1.2 stand in
+# doc/port_changes/2.0.
+BEFORE_RELEASE      ?= release 2.0, commit ffff8f6
+PORT_CHANGE_DOC_DIR ?= doc/port_changes/2.1
 
 .PHONY: doc-port-changes
 doc-port-changes: port-changes

@@ -346,13 +346,17 @@ def compare(before, after):
             else:
                 line(name, "arc removed", key[0], span, "none", "ps", arc_label(key))
 
-        # Earliest and latest value from each related pin
+        # Earliest and latest value from each related pin. An output that
+        # moves in either is listed with both, the paths an integrator times.
         for related in sorted(set(old.related_pins()) & set(new.related_pins())):
             old_earliest, old_latest = old.span(related)
             new_earliest, new_latest = new.span(related)
-            if abs(old_earliest - new_earliest) > DELAY_STEP:
+            earliest_moved = abs(old_earliest - new_earliest) > DELAY_STEP
+            latest_moved   = abs(old_latest - new_latest) > DELAY_STEP
+            both = new.direction == "output" and (earliest_moved or latest_moved)
+            if earliest_moved or both:
                 line(name, "earliest arc", related, picoseconds(old_earliest), picoseconds(new_earliest), "ps")
-            if abs(old_latest - new_latest) > DELAY_STEP:
+            if latest_moved or both:
                 line(name, "latest arc", related, picoseconds(old_latest), picoseconds(new_latest), "ps")
     return lines
 
