@@ -390,3 +390,106 @@ failing case in the format of section 1.
        own.
      - the README's release sections and continuous integration on the
        main line
+
+5. Release 2.1
+==============
+
+The plan of release 2.1, which places spare cells in the layout of release
+2.0 for metal-only ECOs, was reviewed in the same way against the
+requirements, the whole plan, the sign-off command's description of its
+checks and the released design. The flow with spares was worked through in
+normal operation, at scan shift, reset and gate-level starts, in the
+structure, equivalence and frozen comparisons, in the clock tree and in ECO
+routing. Its budgets were recomputed and hold. About 77 clusters of 13
+cells give about 1,000 cells and 121 um2, 0.9% of the cell area, and
+utilization rises from 55.06% to about 55.4%. About 150 spare flops on the
+tree move skew, insertion delay, power and IR drop by well under 1%. Rows
+T1 to T7 are the faults shown, and their fixes are part of WFU Block
+Specification, section 15. The table below gives each failing case in the
+format of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - With the spares fixed and don't-touch before detailed placement, the
+       tree builder must disconnect and reconnect each spare flop's clock
+       pin, which the database refuses on a don't-touch instance. Hanging
+       the flops on a leaf after the tree is refused in the same way,
+       leaving them on the root net fails the clock tree check, and the
+       supply connection skips don't-touch cells.
+     - high
+     - The supplies are joined in the spare stage, and the tree is built
+       with the spare flops as sinks before don't-touch is set. An ECO
+       script clears don't-touch only on the cells that it uses.
+     - the clock tree stage and the clock tree check
+       (``make layout-clock-check``) of the 2.1 layout, with the spare
+       flops among the sinks
+   * - T2
+     - The floorplan and scan check counts every flop with a scan input as
+       a chain member and requires ``scan_en`` on its scan enable, so about
+       150 tied spare scan flops fail its items "every scan flop chained"
+       and "scan enable", in continuous integration and at sign-off.
+     - high
+     - The check takes spare flops as a class of their own, off every
+       chain, with data, scan input and scan enable tied and the clock on
+       an ungated leaf, and reports their number.
+     - the floorplan and scan check (``make layout-check``) on the placed
+       and final 2.1 layouts, and its self-test
+       (``make selftest-floorplan-chain``), which fails on a functional
+       flop left off a chain
+   * - T3
+     - The structure check judges constant outputs and unread inputs at the
+       block's ports only, so a ``spare_*`` name in ``[[allow]]`` matches
+       nothing, and a name that matches nothing fails.
+     - high
+     - No ``[[allow]]`` entry is added for the spares.
+     - the structure check of the 2.1 sign-off (WFU Layout Runs,
+       runs 27 and 28)
+   * - T4
+     - ``frozen`` with ``base_layers``, ``pins``, ``pin_order`` and
+       ``outline`` compares cells, places, pin shapes and the outline only.
+       The planned rehearsal would therefore pass with an ECO route left
+       open, left with router markers, or touching M8, M9 or the grid.
+     - high
+     - The rehearsal runs ``frozen``, ``routing``, ``lvs`` and ``slack``,
+       and its ``[frozen]`` table also freezes the layers V7, M8, V8 and
+       M9.
+     - the run record of the metal-only rehearsal (WFU Layout Runs,
+       run 25), ``make metal-eco`` and ``make metal-eco-signoff``
+       with ``signoff/wfu_900mhz_rehearsal.toml``
+   * - T5
+     - The release configuration ``signoff/wfu_900mhz.toml`` already holds
+       a ``[frozen]`` table against the pin table of release 1.2 and the
+       main build's DEF, and ``keep`` cannot be set from the command line,
+       so the rehearsal cannot use it.
+     - low
+     - The rehearsal has a small configuration of its own beside the
+       locked limits, whose start is the 2.1 final DEF and whose DEF is the
+       rehearsal's.
+     - the run record of the metal-only rehearsal (WFU Layout Runs,
+       run 25), ``make metal-eco`` and ``make metal-eco-signoff``
+       with ``signoff/wfu_900mhz_rehearsal.toml``
+   * - T6
+     - With every spare flop on ``clk``, a ring fix that adds a state bit
+       would need an unlisted crossing from ``clk`` to ``ring_clk`` or new
+       clock wiring.
+     - low
+     - The two clusters nearest the ring node hold their flops on an
+       ungated leaf of ``ring_clk``.
+     - the ``ring_clk`` sinks of the clock tree check, and the spare
+       report (``make layout-spare-report``)
+   * - T7
+     - A cluster of LVT cells alone cannot pad a hold fix. The block met
+       hold only with the kit's RVT delay cells, about 35 to 38 ps each at
+       FF against 12 to 14 ps for a small LVT buffer, and the worst hold
+       path, +11.1 ps, ends at a macro's write enable with 50 ps of hold.
+     - low
+     - Each cluster holds one RVT delay cell, ``HB1xp67_ASAP7_75t_R``.
+     - the spare report by kind (``make layout-spare-report``)

@@ -635,7 +635,7 @@ Release 2.0 is a new layout, not an ECO, so the timing models change at
 every port that has an arc. The models of release 2.0 were compared with
 those of release 1.2 (commit ``69eb314``) at each corner by
 ``scripts/timing_model_changes.py``, and ``make doc-port-changes`` writes
-the lists to ``doc/port_changes/slow.txt``, ``typical.txt`` and
+the lists to ``doc/port_changes/2.0/slow.txt``, ``typical.txt`` and
 ``fast.txt``. For every port the script reads the pin capacitance, and for
 each related pin the smallest and the largest value of every delay and check
 table of its arcs, and it lists each figure that moves by more than
@@ -1222,3 +1222,190 @@ pin for pin.
 The shader-core owner's acceptance of this pin order is one of the block's
 exit criteria, and it is still open. It is the only one that waits on the
 owner, and the project cannot record it itself.
+
+11. Spare Cells and Metal-only ECOs
+===================================
+
+11.1 Release 2.1
+----------------
+
+Release 2.1 is the block of release 2.0 with spare cells placed in its
+layout, so that a functional fix found late, or on silicon, can be made by
+changing metal and vias only (WFU Block Specification, section 15). It keeps
+the RTL, the function, the port budgets, the outline, the signal pins with
+their places, layers, sizes and order, the M9 supply straps and the eight
+macros of release 2.0, so it is a drop-in for releases 2.0 and 1.2. The
+pin check against the pin table of release 1.2 and the ``[frozen]`` check
+of the sign-off hold release 2.1 to this, as they hold release 2.0
+(section 10). The figures of sections 1 to 10 are those of release 2.0.
+
+The spares stand in 81 clusters of 13 cells, 1,053 cells and
+127.5 um2 in all, 0.95% of the cell area, over the logic band
+above the macro row and in the free corner at its west end. They are twice
+as dense in each direction over the control units (the scoreboard, the
+replay unit, the packer control, the ring registers and the reset corner)
+as over the wide data registers. No cluster stands in a macro channel, next
+to the pins or at the clock entry. Each cluster holds a NAND, a NOR, two
+inverters, a buffer, an AND-OR, an OR-AND and an XOR gate, two scan flops,
+one RVT delay cell and a tie cell of each polarity.
+
+Every spare input is tied through its cluster's tie cells and every spare
+output is open, so the spares lie outside the block's logic and add no
+data path to any port. The 162 spare flops are sinks of the clock
+trees, 158 on ungated leaves of ``clk`` and 4 on ``ring_clk``, and
+lie on no scan chain. The chains are stitched again on the clock tree of
+release 2.1, so test patterns must be made from its own chain list. The
+spare instances are named ``spare_NNN_ROLE`` and their tie nets
+``spare_NNN_high`` and ``spare_NNN_low``. They are don't-touch in the
+block's layout database. A chip-level step that reads the netlist must keep
+them as well, although they drive nothing, because a later metal-only ECO
+of the block uses them in their places.
+
+11.2 Layers of a Metal-only ECO
+-------------------------------
+
+A later metal-only ECO of the block changes only signal wires and vias on
+M1 to M7. It never changes a cell, its master, place or orientation, the
+taps, the fillers, the power grid, V7, M8, V8 or M9, the pins, the pin order
+or the outline. The chip can therefore keep every base-layer mask and the
+masks from V7 upwards of the block's area, and the abstract and the supply
+pins stay as they are. The GDS, the netlist, the parasitics, the timing
+models and the SDC views of such an ECO are new, and its integration notes
+list every port whose timing model changes.
+
+11.3 Timing Model Changes against 2.0
+-------------------------------------
+
+Release 2.1 is laid out afresh from detailed placement on, with a new clock
+tree and new repair around the fixed spares, so its timing models can
+change at every port that has an arc. The models of release 2.1 are
+compared with those of release 2.0 (commit ``ffff8f6``) at each corner by
+``scripts/timing_model_changes.py``, as in section 5.3, and
+``make doc-port-changes`` writes the lists to ``doc/port_changes/2.1/``. The
+lists name every port whose timing model changes, with its pin capacitance
+and the earliest and the latest arc from each related pin. For an output
+whose arc from a related pin moves, both arcs from that pin are listed, the
+one that did not move too. The lists name 1,071 of the 1,195 ports at each
+of the three corners, the same ports at all three, and no arc is added or
+removed. At the slow corner 864 of them change their pin capacitance, by at
+most 3.2 fF (``dep_retest_valid`` and ``rast_valid``, whose port buffers now
+stand further from their pins). The largest changes at the slow corner
+are 98 ps on the arcs of ``scan_out[4]``, which is timed in the shift mode
+only, 77 ps and 50 ps on the latest arcs of the outputs ``rast_ready`` and
+``warp_data``, and 81 ps and 51 ps on the earliest and latest checks of the
+inputs ``rast_data[138]`` and ``dep_retire_valid[1]``.
+
+The three outputs that the core reset gates are given below with both arcs
+from ``clk`` and from ``rst_n``, in ps, with the release 2.0 figure first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 11 11 11 11 12 12
+
+   * - Port
+     - Arc
+     - Slow, 2.0
+     - Slow, 2.1
+     - Typical, 2.0
+     - Typical, 2.1
+     - Fast, 2.0
+     - Fast, 2.1
+   * - ``rast_ready``
+     - earliest from ``clk``
+     - 456.31
+     - 392.23
+     - 337.47
+     - 295.81
+     - 271.33
+     - 242.52
+   * - ``rast_ready``
+     - latest from ``clk``
+     - 866.29
+     - 789.77
+     - 610.92
+     - 556.50
+     - 466.63
+     - 427.18
+   * - ``rast_ready``
+     - earliest from ``rst_n``
+     - 403.72
+     - 372.66
+     - 280.78
+     - 263.48
+     - 209.03
+     - 198.63
+   * - ``rast_ready``
+     - latest from ``rst_n``
+     - 712.21
+     - 700.81
+     - 488.71
+     - 478.93
+     - 361.33
+     - 350.61
+   * - ``warp_valid``
+     - earliest from ``clk``
+     - 443.05
+     - 429.77
+     - 328.42
+     - 319.97
+     - 264.03
+     - 258.24
+   * - ``warp_valid``
+     - latest from ``clk``
+     - 896.70
+     - 898.18
+     - 630.94
+     - 627.60
+     - 482.99
+     - 477.16
+   * - ``warp_valid``
+     - earliest from ``rst_n``
+     - 411.11
+     - 411.09
+     - 287.17
+     - 287.23
+     - 215.01
+     - 214.97
+   * - ``warp_valid``
+     - latest from ``rst_n``
+     - 740.73
+     - 741.76
+     - 503.67
+     - 504.00
+     - 368.42
+     - 368.56
+   * - ``dep_retest_valid``
+     - earliest from ``clk``
+     - 461.91
+     - 408.84
+     - 341.05
+     - 304.73
+     - 274.24
+     - 246.99
+   * - ``dep_retest_valid``
+     - latest from ``clk``
+     - 846.17
+     - 806.93
+     - 599.08
+     - 570.11
+     - 461.90
+     - 438.31
+   * - ``dep_retest_valid``
+     - earliest from ``rst_n``
+     - 423.08
+     - 407.49
+     - 295.94
+     - 285.09
+     - 221.36
+     - 213.09
+   * - ``dep_retest_valid``
+     - latest from ``rst_n``
+     - 724.76
+     - 711.15
+     - 506.01
+     - 495.83
+     - 387.20
+     - 380.70
+
+The chip-level timing of every port must be taken from the models of
+release 2.1.
