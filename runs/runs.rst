@@ -233,3 +233,30 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,294
+   * - 24 layout of release 2.1 with spare cells
+     - 88,131 cells, 1,053 spare cells
+     - final layout, own checks
+     - +6.5 placed; +26.2
+     - 0
+     - +12.4
+     - 0
+     - 0 (router)
+     - 13,459
+   * - 25 metal-only ECO rehearsal on 2.1
+     - the run 24 layout, 2 spares connected
+     - ECO route, sign-off ``frozen``, ``routing``, ``lvs``, ``slack``
+     - +37.8 sign-off
+     - 0
+     - +11.8 sign-off
+     - 0
+     - 0 (routing check)
+     - 13,459
+   * - 26 late flag control mutant
+     - RTL of the 2.0 freeze, mutated copy
+     - proof against the synthesized netlist, undecided
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
