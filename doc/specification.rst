@@ -21,7 +21,8 @@ The block is one flat level on ASAP7 with eight single-port SRAM macros
 (``fakeram_256x64``) and about 90,000 standard cells. The plan assumed about
 50,000 cells, but the scoreboard alone takes about 45,000 (section 9.1). The
 core clock ``clk`` runs at 0.8 GHz in releases 1.0 to 1.2 and at 900 MHz in
-release 2.0 (section 14). The ring clock ``ring_clk`` runs at 100 MHz,
+releases 2.0 and 2.1 (section 14). Release 2.1 adds spare cells for
+metal-only ECOs (section 15). The ring clock ``ring_clk`` runs at 100 MHz,
 asynchronous to it. The ports, fields, registers and the rules seen at the
 ports are given in the WFU Interface Specification. This document describes the
 design behind them and its physical plan.
@@ -1494,3 +1495,375 @@ static IR drop stays at 2% per rail, measured from the block's own M9 pins.
 
 The drop is first analysed on the placed design, so that the grid's headroom
 at the power of release 2.0 is known before routing.
+
+15. Spare Cells and Metal-only ECOs
+===================================
+
+15.1 Release 2.1
+----------------
+
+Release 2.0 has no spare cells, so a functional fix found late, or on
+silicon, would change the base layers and need a new mask set. Release 2.1
+is the block of release 2.0 with clusters of spare cells placed in its
+layout, so that such a fix can be made by changing metal and vias only. It
+is a drop-in for releases 2.0 and 1.2. The RTL (frozen at commit
+``3cc7d56``), the function, the outline, the signal pins and their order, the
+M9 supply straps and the macros are those of release 2.0, and so are the
+sign-off configuration ``signoff/wfu_900mhz.toml``, its locked limits and
+the testbench. Section 14 holds for release 2.1, and every target of release
+2.0 still applies, the bound of 3,000 hold buffers included. Release 2.2 is
+planned as the first metal-only ECO on the 2.1 layout.
+
+15.2 Cluster Mix
+----------------
+
+The spare cells stand in clusters of 13 cells, chosen for the fixes that
+this design needs most often: a term added to an enable, a state bit, a
+counter bit, an inverted condition, a delayed signal and hold padding at a
+macro input. The AND-OR and OR-AND gates add a term to an enable or qualify
+it, and the NAND and NOR gates combine two signals. A scan flop holds a new
+state bit or delays a signal by one cycle, and with the XOR and the AND-OR
+gate it makes one counter bit and its carry. The two inverters invert a
+condition. The buffer and the delay cell pad hold. The cells of a cluster
+are listed below, with the ties of their inputs (section 15.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 44
+
+   * - Role
+     - Cell
+     - Count
+     - Tie
+   * - ``nand``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - both inputs high
+   * - ``nor``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - both inputs low
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - input low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - input low
+   * - ``and_or``
+     - ``AO21x1_ASAP7_75t_L``
+     - 1
+     - every input low
+   * - ``or_and``
+     - ``OA21x2_ASAP7_75t_L``
+     - 1
+     - every input low
+   * - ``xor``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - both inputs low
+   * - ``flop_0``, ``flop_1``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - ``D``, ``SI`` and ``SE`` low, ``CLK`` on its clock (section 15.4)
+   * - ``delay``
+     - ``HB1xp67_ASAP7_75t_R``
+     - 1
+     - input low
+   * - ``tie_high``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - drives the cluster's high net
+   * - ``tie_low``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - drives the cluster's low net
+
+Every cell is LVT and of small drive, except the delay cell. That cell is
+the kit's RVT ``HB1xp67``, because a fix that drives a macro input from a
+new gate can need tens of picoseconds of padding. The kit's RVT delay cells
+give about 35 to 38 ps each at FF, against 12 to 14 ps for a small LVT
+buffer, and the worst hold path of release 2.0 ends at a macro's write
+enable, which has 50 ps of hold, with +11.1 ps at FF (WFU Layout Runs,
+run 22). It is the only RVT cell of the cluster, and RVT still serves only
+to pad hold (section 14.7).
+
+The 13 cells take 5.832 um of row and 1.575 um2 in all, and stand side by
+side in two neighbouring rows.
+
+15.3 Grid and Reach
+-------------------
+
+Fixes are expected most often in the control units, so the clusters stand
+twice as dense in each direction over them as over wide data registers. The
+units are classed by the prefix of their register instance names, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 40 18
+
+   * - Class
+     - Units
+     - Instance prefixes
+     - Reach
+   * - control
+     - scoreboard, replay unit, packer control, ring registers, reset and
+       clock corner
+     - ``counts.*``, ``retest.*``, ``packer.*`` except
+       ``packer.output_buffer*`` and ``packer.warp_lanes*``, ``node.*``,
+       ``crossing.*``, ``core_reset.*``, ``ring_reset.*``
+     - 20 um
+   * - other
+     - pending buffer, packer output and lanes, intake, event counters,
+       registers of the top level
+     - ``held_quads.*``, ``packer.output_buffer*``, ``packer.warp_lanes*``,
+       ``quad_intake.*``, ``counters.*`` and every register without a unit
+       prefix
+     - 40 um
+
+The core is cut into equal tiles of at most 38 um on a side. A tile in
+which control-unit registers are a quarter or more of the registers is
+split 2 x 2. Each tile or quarter that holds registers gets one cluster at
+the centre of its registers' spread along both diagonals, the point nearest
+to the farthest of them, moved to the nearest free place on two
+neighbouring rows. No cluster stands on a macro, its halo or a channel
+keep-out, on a tap, within 4 um of the core edge where the port buffers
+stand, or within 12 um of the ``clk`` pin, where the clock enters. The
+farthest register of a quarter then lies about 18 um from its cluster, and
+of a whole tile about 35 um. Registers that the placed grid still leaves
+beyond 18 um in a control unit or 36 um elsewhere get a cluster of their
+own for each quarter tile that holds them, so that the later legalization
+of the registers keeps within the reaches below.
+
+The reach of a register is the Manhattan distance from its origin to the
+centre of the bounding box of the nearest cluster. Every control-unit
+register must lie within 20 um of a cluster and every register within
+40 um. The project's spare report (``make layout-spare-report``) gives the
+spare cells of the final layout by kind, cluster and unit, with the reach
+of every register and the ties and clocks of the spares, and it fails when
+a rule of this section or of section 15.4 is broken.
+
+The plan gives about 70 to 80 clusters and about 1,000 cells. At 1.575 um2
+a cluster they take 110 to 126 um2, 0.8% to 0.9% of the cell area of
+release 2.0. The limit of 1.5% of the cell area would allow about 127
+clusters. The figures of the 2.1 layout are given below (WFU Layout Runs,
+run 24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Quantity
+     - Plan or limit
+     - 2.1 layout
+   * - tiles, of which split 2 x 2
+     - at most 38 um on a side
+     - 28 of 33.6 x 36.7 um, 18
+   * - clusters
+     - about 70 to 80
+     - 81, of which 3 added for reach
+   * - spare cells
+     - about 1,000
+     - 1,053
+   * - spare cell area, share of the cell area
+     - at most 1.5%
+     - 127.5 um2, 0.95%
+   * - utilization, flow
+     - about 55.4%
+     - 55.27%
+   * - worst reach, control-unit registers
+     - at most 20 um
+     - 17.8 um
+   * - worst reach, every register
+     - at most 40 um
+     - 32.0 um
+
+15.4 Ties, Clocks and Names
+---------------------------
+
+Every input of a spare cell is tied through its cluster's tie cells, and
+every output (``Y``, ``QN``) is left open. The tie-high cell drives
+``spare_NNN_high``, which feeds both inputs of the NAND gate, so that one
+reconnected input makes the gate an inverter of the new net. The tie-low
+cell drives ``spare_NNN_low``, which feeds every other input: those of the
+NOR gate, the inverters, the buffer, the AND-OR, OR-AND and XOR gates and
+the delay cell, and ``D``, ``SI`` and ``SE`` of both flops. With ``SE`` low
+a spare flop loads ``D``, so a fix uses it as a functional flop by
+reconnecting ``D`` alone.
+
+The clock pin of every spare flop is joined to the ``clk`` port net in the
+spare stage, before the tree is built. The tree builder then takes the
+spare flops as sinks and hangs them on ungated leaves, so a fix that needs
+a state bit needs no new clock wiring. In the two clusters nearest the ring
+node's registers (``node.*``), both flops are joined to ``ring_clk``
+instead and become sinks of the ring tree, so that a fix in the ring domain
+needs no new crossing. No spare flop is on a scan chain. The stitching by
+clock leaf in the clock tree stage orders only the flops already on the
+chains, so the spare flops stay off them.
+
+Each spare instance is named ``spare_NNN_ROLE``, where ``NNN`` is the
+cluster's number in three digits from ``000`` and ``ROLE`` is the role of
+section 15.2 (for example ``spare_012_and_or``). The tie nets are
+``spare_NNN_high`` and ``spare_NNN_low``. Checks and ECO scripts find the
+spares by these names.
+
+15.5 Order in the Flow
+----------------------
+
+The spares are placed in a stage of their own, ``flow/6_1_spares.tcl``,
+between global placement and detailed placement. What each stage does with
+them is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Stage
+     - Spare cells
+   * - ``6_global_place``
+     - none yet, the chains are stitched by location without them
+   * - ``6_1_spares``
+     - clusters placed fixed (``FIXED`` in the DEF), inputs tied, the tie
+       nets marked don't-touch, flop clock pins joined to ``clk`` or
+       ``ring_clk``, supplies joined, and the list of spare cells written
+       with ``6_1_spares.odb``, its DEF and its netlist
+   * - ``7_detailed_place``
+     - reads ``6_1_spares.odb`` and legalizes the other cells around the
+       fixed clusters
+   * - ``8_clock_tree``
+     - builds both trees with the spare flops as sinks, then marks every
+       ``spare_*`` instance don't-touch
+   * - ``9_repair`` to ``13_eco``
+     - repair neither sizes nor removes the spares, and the final layout
+       holds every cell of the list, fixed and don't-touch
+
+The clusters are placed before detailed placement, so that it legalizes the
+other cells around them and no later stage moves them. The supplies are
+joined and the tree is built before the spares are marked don't-touch,
+because the tree builder must reconnect each spare flop's clock pin, which
+the database refuses on a don't-touch instance, and the supply connection
+skips don't-touch instances. The tie nets are marked in the spare stage
+already, so that the repair of detailed placement does not buffer them.
+From the tree on, don't-touch keeps repair
+from sizing or removing them. An ECO clears it only on the cells that it
+uses. Continuous integration runs the flow through the spare stage, so its
+placed design gate, its equivalence proof and its early sign-off read the
+layout with the spares, and an unconnected spare supply fails there.
+
+15.6 Checks with Spare Cells
+----------------------------
+
+The spares lie outside every cone of logic, because their inputs are
+constant and their outputs open. Both equivalence proofs, against the
+synthesized netlist and against the RTL, therefore keep their scope. The
+sign-off's structure check judges constant outputs and unread inputs at the
+block's ports only, so the spares need no ``[[allow]]`` entry, and none is
+added.
+
+The floorplan and scan check takes the spare flops as a class of their own.
+Each must be off every chain, with ``D``, ``SI`` and ``SE`` on its
+cluster's low net and its clock pin on an ungated leaf of ``clk``, or of
+``ring_clk`` in the two ring clusters, and their number is reported. Every
+other scan flop must still be on a chain, so the check still fails on a
+functional flop left off a chain, as its self-test
+``make selftest-floorplan-chain`` shows.
+
+The spare flops are sinks of the clock tree check, which holds them to the
+limits of section 10.1 with every other sink. The spare report gives the
+power of the spare flops' clock pins and the leakage of the spare cells at
+TT, at the clock's own rate and without the workload, since the spares
+switch nothing else. The figures of the 2.1 layout are given below against
+those of release 2.0 (WFU Layout Runs, runs 22, 24 and 27).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Release 2.0
+     - Release 2.1
+   * - spare flops on ``clk``, on ``ring_clk``
+     - none
+     - 158, 4
+   * - sinks of ``clk``, macro clock pins included
+     - 12,787
+     - 12,945
+   * - register clock pins of ``ring_clk``
+     - 79
+     - 83
+   * - insertion delay and skew of ``clk`` at SS
+     - 285.0 ps, 31.7 ps
+     - 266.7 ps, 23.9 ps
+   * - power at TT on the workload run, of which leakage
+     - 66.92 mW, 1.20 mW
+     - 67.03 mW, 1.20 mW
+   * - clock pin power of the spare flops, leakage of the spare cells
+     - none
+     - 0.183 mW, 0.0011 mW
+
+15.7 Metal-only ECO
+-------------------
+
+A metal-only ECO keeps every cell with its master, place and orientation,
+the taps, the fillers and the power grid. Only signal wires and vias on M1
+to M7 may change, and V7, M8, V8 and M9 stay as built. A fix is made by a
+script on a copy of the routed 2.1 database in a build folder of its own.
+The script clears don't-touch on the spares that it uses, moves their
+inputs from the tie nets to the nets of the fix and joins their outputs to
+its loads, and the router's ECO routing then routes only the touched nets,
+on M1 to M7. No cell is added, moved, resized or removed.
+
+A functional metal-only ECO, as planned for release 2.2, is otherwise made
+by the method of section 13.2, with its RTL and testbench changes as
+patches in ``eco/`` and a sign-off configuration of its own beside the
+locked limits. Its ``[frozen]`` table is that of the rehearsal below.
+
+15.8 Rehearsal
+--------------
+
+Before release 2.1 is signed off, a metal-only ECO is rehearsed once on a
+copy of the routed 2.1 database. A spare two-input gate is connected into a
+non-critical control net, the router's ECO routing runs on M1 to M7, and
+the sign-off command runs ``frozen``, ``routing``, ``lvs`` and ``slack`` on
+the result, in an ``--out`` folder of its own. ``make metal-eco`` builds the
+rehearsal layout and ``make metal-eco-signoff`` runs the checks. The
+rehearsal is not released.
+
+The rehearsal has its own configuration,
+``signoff/wfu_900mhz_rehearsal.toml``, because the ``[frozen]`` table of the
+release configuration compares with the pin table of release 1.2, and its
+keys cannot be set from the command line. Its settings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Setting
+     - Value
+     - Reason
+   * - limits
+     - the locked limits of the 900 MHz grade
+     - the targets of release 2.1 hold for the changed layout
+   * - ``[frozen]`` start
+     - the final DEF of the 2.1 build
+     - the base of every metal-only ECO
+   * - ``keep``
+     - ``base_layers``, ``pins``, ``pin_order``, ``outline``
+     - the same cells in the same places, fillers included, and the same
+       pins and outline
+   * - ``layers``
+     - V7, M8, V8, M9
+     - the via up from M7 and the supply layers above it stay as built
+   * - checks
+     - ``frozen``, ``routing``, ``lvs``, ``slack``
+     - ``frozen`` alone compares cells, places, pin shapes and the outline,
+       so an ECO route left open, left with router markers or touching M8
+       and M9 would pass it
+
+The record of the rehearsal gives the figures of these checks and says what
+the router changed (WFU Layout Runs, run 25). A base that fails the
+rehearsal, for example because the router moves or resizes a cell, the
+fillers must change or the new connection stays open, is fixed before
+release 2.1 is signed off.
