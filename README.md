@@ -7,100 +7,151 @@ re-tests them on the depth unit once the position clears, and packs the quads
 that pass into warps of eight for the shader core. A 16-bit configuration ring
 on its own 100 MHz clock reaches its registers and event counters.
 
-The block is one flat level, `wfu`, on ASAP7. Release 2.0 on this main line
-is the 900 MHz speed grade (`clk` at 1.111 ns), a drop-in for release 1.2,
-which stays the 0.8 GHz grade (1.25 ns). The pending-quad buffer is rebanked
-onto eight `fakeram_256x64` macros after the memory release withdrew
+The block is one flat level, `wfu`, on ASAP7. Release 2.1 on this main line
+is the 900 MHz speed grade (`clk` at 1.111 ns) with spare cells for
+metal-only ECOs, a drop-in for releases 2.0 and 1.2; release 1.2 stays the
+0.8 GHz grade (1.25 ns). The pending-quad buffer is rebanked onto eight
+`fakeram_256x64` macros after the memory release withdrew
 `fakeram_256x128`; its capacity stays 131,072 bits.
 
 ![Routed WFU: logic band above the row of eight macros](doc/images/wfu_layout.png)
 
 ## Status
 
-Release 2.0, the 900 MHz grade, passed its recording sign-off: one
-`make signoff` from a fresh clone of commit `02d295c`, beside the lock and
-with an empty build folder, built the layout, ran every own check of the
-project and ended in `SIGNOFF PASS wfu_900mhz: 29 passed` for `signoff/wfu_900mhz.toml`, every own
-check passing (runs/22). Its figures are recorded in `runs/signoff.csv`, and
-the figures below come from it unless a row names another run. The release run of the release
-commit `ffff8f6` with `--release` passed with the same layout, byte for
-byte, and every recorded figure matched (`SIGNOFF PASS wfu_900mhz: 30 passed`, runs/23),
-so 2.0 is **signed off** and released as commit `ffff8f6`. The commits
-after it change documents and run records only.
+Release 2.1 passed its recording sign-off: one `make signoff` from a fresh
+clone of commit `48666e7`, beside the lock and with an empty build folder,
+built the layout, ran every own check of the project and ended in
+`SIGNOFF PASS wfu_900mhz: 29 passed` for `signoff/wfu_900mhz.toml`, every
+own check passing (runs/27). Its figures are recorded in
+`runs/signoff.csv`, and the figures below come from it unless a row names
+another run. The release run of the release commit with `--release` is
+recorded in runs/28; until that record lands, 2.1 is signed off by its
+recording run only and is not released.
 
-Release 1.2 stays signed off and released as the 0.8 GHz grade (commit
-`69eb314`, runs/18 and runs/19).
+Release 2.0 stays signed off and released as commit `ffff8f6` (runs/22
+and runs/23), and release 1.2 as the 0.8 GHz grade (commit `69eb314`,
+runs/18 and runs/19).
 
-Closed for 2.0: the fold of the 1.2 patches, equal to the copy that 1.2
-built; the testbench of the lock, unchanged, with its twelve runs on the RTL
-and on the synthesized and final netlists at 1.111 ns and the figures of
-1.2 (2.0 and 1.0 quads a cycle, replay latency 3 cycles), coverage and
-mutants; the reset-gated outputs' release off the reset tree; the layout to
-GDS and the hand-off views; every check of the sign-off command, among them
-the `[frozen]` pins, pin order and outline against the 1.2 pin table,
-equivalence, the RTL proof, gate-level simulation, crossings, timing in both
-modes at every corner, power, static IR drop at 3.375 mW a macro, DRC and
-LVS; and the project's own checks (final netlist proof, withdrawn macro,
-floorplan and scan, clock tree with the clock pin slew at SS, scan shift,
-four-state reset, timing model read-back, hold buffers against 3,000,
-east-edge pin table, pins, pin order, outline and M9 straps against the 1.2
-pin table), each seen to fail once on a bad input
-([tools/README.rst](tools/README.rst), sections 6 and 8).
+Closed for 2.1: the spare stage (81 clusters, 1,053 cells, 0.95% of the
+cell area, every control-unit register within 17.8 um of a cluster and
+every register within 32.0 um); the layout to GDS and the hand-off views
+at 1.111 ns with every target of 2.0 met; the pins, pin order, outline and
+M9 straps against the 1.2 pin table; the RTL of the 2.0 freeze unchanged;
+every check of the sign-off command, the structure check among them with
+no `[[allow]]` entry for the spares; the project's own checks of 2.0 and
+the new ones (spare flops as a class of the floorplan and scan check, the
+spare flops among the clock check's sinks, the spare report); the
+metal-only rehearsal, which passed the sign-off's `frozen`, `routing`,
+`lvs` and `slack` (runs/25); and the design review findings T1 to T7, each
+with its cover in doc/design_review.rst.
 
 Open: the shader-core owner's acceptance of the east-edge pin order
 (doc/integration.rst, section 10), the one exit criterion that waits on the
-owner and that the project cannot record. Release 2.0 keeps the pin order,
-pins, outline and M9 straps of 1.2, as `make check-east-edge-pins` and
-`make check-pins` show.
+owner and that the project cannot record. Release 2.1 keeps the pin order,
+pins, outline and M9 straps of 1.2 and 2.0, as `make check-east-edge-pins`
+and `make check-pins` show.
 
 Known weaknesses:
 
-- The final layout holds 2,891 hold buffers against the limit of 3,000
-  (runs/21). LVT logic needs more padding than the RVT logic of 1.2, 1,269
-  of them serve flop data inputs, and only the kit's RVT delay cells, which
-  hold repair alone may use, brought the count under the limit; a smaller
-  hold margin gave more, not fewer.
-- The chain stitching of 1.1 could move the input of a repeater that the
-  last flop's logic shares with its scan output. It did so on the first
-  2.0 layout, which the workload on the final netlist and the netlist proof
-  caught (runs/21), and it is fixed. The 1.1 and 1.2 layouts have no such
-  case, as their netlist proofs show.
-- The assertion paths from `rst_n` to the three reset-gated outputs are
-  now the worst outputs of the layout, +104.8 ps at SS at sign-off to
-  `dep_retest_valid`, since the pin feeds the synchronizer and the three
-  group gates across the die; their arcs in the timing model grew by up to
-  163 ps against 1.2.
-- The clock pin slew reaches 63.2 ps at SS, where no limit applies;
-  the limit of 60 ps holds at TT, where it is 46.0 ps in the clock check and 43.8 ps at sign-off.
-- Every port's timing model changes against 1.2, since 2.0 is a new layout
-  (`doc/port_changes/`). The comparison keeps one range for each port and
-  related pin, so a change inside the range of setup and hold arcs is not
-  listed, tied arcs are matched by their order, and only the `capacitance`
-  attribute of a pin is compared.
-- One control mutant in the sign-off's draw survives the bench:
-  the reset value of `late_flag` in `pending_buffer.sv` stuck at 1. The
-  sign-off draws its
-  mutants from the RTL, so the draw differs from 1.2's. The bench is locked
-  for 2.0 and was not edited.
+- The surviving control mutant of the sign-off's draw, the reset value of
+  `late_flag` in `pending_buffer.sv` stuck at 1, is equivalent by the
+  argument of runs/26, but the equivalence checker did not decide it, so
+  `make prove-late-flag-mutant` fails on it and is a listed miss. The bench
+  is locked and was not edited.
+- The assertion paths from `rst_n` to the three reset-gated outputs stay
+  the worst outputs, +120.7 ps at SS to `dep_retest_valid`.
+- The port buffers of `dep_retest_valid` and `rast_valid` stand about 20 um
+  from their pins in 2.1, so their pin capacitance in the timing model grew
+  by 3.2 fF against 2.0; the arcs of `dep_retest_valid` became faster.
+  Every port's timing model changes against 2.0 (`doc/port_changes/2.1/`).
+  The comparison keeps one range for each port and related pin, so a change
+  inside the range of setup and hold arcs is not listed, tied arcs are
+  matched by their order, and only the `capacitance` attribute of a pin is
+  compared.
+- The scan chains are stitched again on the tree of 2.1, so their order
+  differs from 2.0's, and test patterns must be made from the 2.1 chain
+  list.
+- The clock pin slew reaches 59.7 ps at SS, where no limit applies; the
+  limit of 60 ps holds at TT, where it is 44.0 ps in the clock check and
+  42.8 ps at sign-off.
+- The fewer hold buffers of 2.1 (2,505 against 2,891) come with a tree of
+  smaller skew, which the spare sinks changed; the cause was not traced
+  further, and the tree is the tree builder's own, not the plan's trunk.
+- The metal-only rehearsal ran only `frozen`, `routing`, `lvs` and `slack`
+  on its layout; its function is kept by construction and was not proved
+  (runs/25).
 - The sign-off's DRC deck runs on a sample of 77 of 384 windows. The
-  sign-off's proof against the RTL settles 737 of 739 outputs, every clock
-  and reset, 536 of 600 macro inputs but only 19 of 12,858 registers' next
+  sign-off's proof against the RTL settles 19 of 12,858 registers' next
   states, and the rest rests on 64 random runs of 20,000 cycles without a
-  difference (1.2 left 12,903 of 39,904 points to them). Equivalence of the
-  final netlist with the synthesized one is a full proof, in the sign-off
-  and in the project's own check.
+  difference. Equivalence of the final netlist with the synthesized one is
+  a full proof, in the sign-off and in the project's own check.
 - The macro's timing, power and IR drop figures rest on its typical-only
-  view and are estimates, and the trial's IR drop (runs/20) came from the
-  router's grid analysis with placement estimates.
-- The self-tests of the own checks are outside CI and sign-off and ran once
-  on 2.0; the equivalence self-test was not run again, but the proof failed
-  on the defective netlist of runs/21 (tools/README.rst, section 6).
+  view and are estimates.
+- The self-tests of the own checks are outside CI and sign-off; on 2.1
+  only those named in runs/24 and runs/27 ran, and the equivalence
+  self-test was not run again.
 - The same test and seed of the bench run 8,787 cycles at 1.25 ns and 7,747
-  cycles at 1.112 ns, because the bench times its ring traffic in ns, so the
-  power of the two releases is compared by the energy a cycle of each run
-  (73.9 and 74.4 pJ), not over the same cycles.
-- The plan's clock tree (a placed trunk with a 120 and 200 ps split) is not
-  kept; the tree builder's own tree is used, as in 1.0 to 1.2.
+  cycles at 1.112 ns, because the bench times its ring traffic in ns, so
+  the power of 1.2 and 2.x is compared by the energy a cycle.
+
+## Release 2.1
+
+Release 2.1 is the 2.0 block with spare cells in its layout, so that a fix
+found late, or on silicon, can be made in metal and vias only
+(doc/specification.rst, section 15). The RTL is that of the 2.0 freeze
+(`3cc7d56`), and the function, outline, signal pins, pin order, M9 straps,
+macros, configuration and locked limits are those of 2.0. The recording
+sign-off of commit `48666e7` passed (runs/27).
+
+The work went as follows:
+
+- Spare stage `flow/6_1_spares.tcl` (runs/24), after global placement: the
+  registers are found by query and classed by unit, the core is cut into
+  tiles of at most 38 um, tiles of the control units into four, and a
+  cluster of 13 cells (NAND, NOR, two inverters, buffer, AND-OR, OR-AND,
+  XOR, two scan flops, the kit's RVT delay cell and a tie cell of each
+  polarity) stands at the centre of each tile's registers, fixed, with
+  clusters added for registers still out of reach. Inputs are tied, spare
+  flops clocked from `clk` (or `ring_clk` in the two clusters beside the
+  ring node) and taken by the tree builder as sinks; don't-touch is set
+  after the tree. A first attempt left 13 control-unit registers 21 to
+  26 um from a cluster and was changed.
+- Own checks: the floorplan and scan check takes spare flops as a class of
+  their own and still fails on a functional flop left off a chain
+  (`make selftest-floorplan-chain`); the clock check lists the spare flop
+  sinks; `make layout-spare-report` gives the spares by kind, the clusters,
+  the reach of every unit and the spares' power, and is a step of
+  `make signoff`.
+- Metal-only rehearsal (runs/25): `make metal-eco` put a spare NAND and
+  inverter in front of one load of a replay-unit net on a copy of the final
+  database and rerouted 5 nets; `make metal-eco-signoff` passed `frozen`
+  (keeping `base_layers`, `pins`, `pin_order`, `outline` and the layers V7,
+  M8, V8 and M9), `routing`, `lvs` and `slack` with
+  `signoff/wfu_900mhz_rehearsal.toml`. The rehearsal is not released; its
+  script and configuration stay for the next ECO.
+- The late flag control mutant (runs/26), the chain grouping of
+  `layout_figures.txt`, and the port change lists, which now give both arcs
+  of every output that moves.
+
+The 2.1 layout compares with 2.0 as below, each on the same workload run
+of the locked bench.
+
+| Figure | 2.0 (runs/22) | 2.1 (runs/27) |
+|---|---|---|
+| Setup WNS at SS, sign-off (flow); TNS | +39.7 ps (+28.1); 0 | +37.8 ps (+26.2); 0 |
+| Hold slack, sign-off (flow) | +11.1 ps (+12.4) | +11.8 ps (+12.4) |
+| Output setup at SS, worst output, sign-off | +104.8 ps, `rst_n` to `dep_retest_valid` | +120.7 ps, `rst_n` to `dep_retest_valid` |
+| Hold buffers: macro, scan, data inputs, behind logic | 2,891: 623, 737, 1,269, 262 | 2,505: 483, 706, 1,050, 266 |
+| Finished cells, of them spares | 102,162, none | 102,471, 1,053 |
+| Cell area, utilization, sign-off | 13,293.6 um2, 55.06% | 13,365.0 um2, 55.27% |
+| SLVT share of cells | 2.35% | 2.15% |
+| Power and leakage at TT, energy a cycle | 66.92 mW, 1.20 mW, 74.4 pJ | 67.03 mW, 1.20 mW, 74.5 pJ |
+| Static IR drop, VDD and VSS, 3.375 mW a macro | 1.04%, 0.94% | 1.04%, 0.94% |
+| `clk` insertion and skew at SS, every sink | 285.0 ps, 31.7 ps over 12,787 | 266.7 ps, 23.9 ps over 12,945 |
+| `ring_clk` insertion and skew at SS | 113.4 ps, 13.7 ps over 79 | 129.6 ps, 6.7 ps over 83 |
+| Clock pin slew at TT (SS, reported only) | 46.0 ps (63.2 ps) | 44.0 ps (59.7 ps) |
+| Spare cells by kind | none | 81 each of NAND2x1, NOR2x1, BUFx2, AO21x1, OA21x2, XOR2x1, HB1xp67 (RVT), TIEHIx1, TIELOx1; 162 INVx1; 162 SDFHx1 |
+| Spare flops' clock pin power, spares' leakage at TT | none | 0.183 mW, 0.0011 mW (`make layout-spare-report`) |
 
 ## Release 2.0
 
@@ -202,7 +253,8 @@ in the README of `69eb314`.
 The RTL of 1.0 was frozen at commit `b21f4c1`, and the outline with it.
 Release 1.2 added the stall counters as a patch, which 2.0 folds in, and
 release 2.0 froze its RTL at `3cc7d56`, where placed timing stood at
-+6.5 ps (runs/21), within 5% of the period. Every later RTL change needs a
++6.5 ps (runs/21), within 5% of the period. Release 2.1 keeps that RTL
+unchanged. Every later RTL change needs a
 reason from a report, a review finding or a failing test.
 
 | Item | Value | Source |
@@ -219,62 +271,69 @@ reason from a report, a review finding or a failing test.
 ## Targets and results
 
 The targets of the requirements, at the 900 MHz grade, are set against the
-measured results of release 2.0 below. Figures name the run that gave them.
-Run 22 built the layout of run 21 again, byte for byte.
+measured results of release 2.1 below. Figures name the run that gave them.
+Run 27 built the layout of run 24 again, byte for byte.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns, slack >= 0 | +39.7 ps over 36 slack items; flow +28.1 ps | runs/22 |
-| Hold at FF and SS, both modes | slack >= 0 | +11.1 ps; flow +12.4 ps | runs/22 |
-| Ring clock, scan shift | 10 ns | passes in both modes | runs/22 |
-| Placed setup slack at SS, ideal clocks | >= -55.6 ps (5% of the period) | +6.5 ps | runs/21 |
-| Clock insertion delay over every sink, macros included | <= 350 ps | `clk` 285.0 ps, `ring_clk` 113.4 ps at SS | `make layout-clock-check`, runs/22 |
-| Clock skew over every sink | <= 80 ps | `clk` 31.7 ps over 12,787 sinks, `ring_clk` 13.7 ps at SS | `make layout-clock-check`, runs/22 |
-| Clock pin slew | <= 60 ps at TT | 46.0 ps at TT; 63.2 ps at SS, reported only | `make layout-clock-check`, runs/22 |
-| Port register spread at SS | <= 55.6 ps in `func` | 10.5 ps over 1,244 port registers (11.2 ps in `shift`) | runs/22 |
-| Slew | <= 0.32 ns | 0.243 ns worst at SS, 0 pins over | runs/22 |
-| SLVT share of cells | <= 35% | 2.35% finished, 12.09% at placement (every stage in runs/21) | flow reports, runs/21 |
-| Starting utilization | 52% | 52.39% at the floorplan of the fixed outline, 55.06% finished | runs/21, runs/22 |
-| Die area, fixed at the 1.0 RTL freeze | <= 36,190 um2 | 36,186 um2 | runs/22 |
-| Pins, pin order, outline, M9 straps | equal to 1.2 | equal: 1,195 pins, 22 straps | `make check-pins`, sign-off `[frozen]`, runs/22 |
-| Static IR drop per rail, 3.375 mW per macro | <= 2% | 1.04% (7.30 mV) on VDD, 0.94% (6.58 mV) on VSS, at the bank 3 macros | runs/22 |
-| Power at TT on the workload run | | 66.92 mW over 8,614 ns, of which 47.4 mW in the macros | runs/22 |
-| Direct quads a cycle | >= 2.0 | 2.0 | bench, runs/22 |
-| Re-tests a cycle | >= 1.0 | 1.0 | bench, runs/22 |
-| Replay latency on an isolated clear | <= 5 cycles | 3 | bench, runs/22 |
-| Cells | <= 100,000 | 88,131 synthesized, 102,162 finished | runs/22 |
-| Hold buffers in the final layout | <= 3,000 | 2,891 | `make layout-hold-report`, runs/22 |
-| Coverage | >= 90% of lines and branches | 99.9% lines, 99.7% branches | runs/22 |
-| Mutants | >= 85% of all, 70% of control | 100%, 95% of control | runs/22 |
-| DRC | no marker in a judged rule | 0 markers on 77 of 384 windows | runs/22 |
-| Withdrawn `fakeram_256x128` in any netlist or layout | none | none in the views and the macro list | `make check-macro`, runs/22 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 1.111 ns, slack >= 0 | +37.8 ps over 36 slack items; flow +26.2 ps | runs/27 |
+| Hold at FF and SS, both modes | slack >= 0 | +11.8 ps; flow +12.4 ps | runs/27 |
+| Ring clock, scan shift | 10 ns | passes in both modes | runs/27 |
+| Placed setup slack at SS, ideal clocks | >= -55.6 ps (5% of the period) | +6.5 ps | runs/24 |
+| Clock insertion delay over every sink, macros and spare flops included | <= 350 ps | `clk` 266.7 ps, `ring_clk` 129.6 ps at SS | `make layout-clock-check`, runs/27 |
+| Clock skew over every sink | <= 80 ps | `clk` 23.9 ps over 12,945 sinks, `ring_clk` 6.7 ps over 83 at SS | `make layout-clock-check`, runs/27 |
+| Clock pin slew | <= 60 ps at TT | 44.0 ps at TT; 59.7 ps at SS, reported only | `make layout-clock-check`, runs/27 |
+| Port register spread at SS | <= 55.6 ps in `func` | 10.3 ps over 1,244 port registers | runs/27 |
+| Slew | <= 0.32 ns | 0.240 ns worst at SS, 0 pins over | runs/27 |
+| SLVT share of cells | <= 35% | 2.15% finished, 11.97% at detailed placement (every stage in runs/24) | flow reports, runs/24 |
+| Starting utilization | 52% | 52.39% at the floorplan of the fixed outline, 55.27% finished | runs/21, runs/27 |
+| Die area, fixed at the 1.0 RTL freeze | <= 36,190 um2 | 36,186 um2 | runs/27 |
+| Pins, pin order, outline, M9 straps | equal to 1.2 | equal: 1,195 pins, 22 straps | `make check-pins`, sign-off `[frozen]`, runs/27 |
+| Static IR drop per rail, 3.375 mW per macro | <= 2% | 1.04% (7.29 mV) on VDD, 0.94% (6.58 mV) on VSS, at the bank 3 macros | runs/27 |
+| Power at TT on the workload run | | 67.03 mW over 8,614 ns, of which 47.4 mW in the macros and 1.20 mW leakage | runs/27 |
+| Direct quads a cycle | >= 2.0 | 2.0 | bench, runs/27 |
+| Re-tests a cycle | >= 1.0 | 1.0 | bench, runs/27 |
+| Replay latency on an isolated clear | <= 5 cycles | 3 | bench, runs/27 |
+| Cells | <= 100,000 | 88,131 synthesized, 102,471 finished with 1,053 spares | runs/27 |
+| Hold buffers in the final layout | <= 3,000 | 2,505 | `make layout-hold-report`, runs/27 |
+| Spare cells | about 1% of the cells, at most 1.5% of the cell area | 1,053 cells, 0.95% of the cell area, 81 clusters | `make layout-spare-report`, runs/27 |
+| Spare reach | control units within about 20 um, every register within about 40 um | 17.8 um, 32.0 um | `make layout-spare-report`, runs/27 |
+| Coverage | >= 90% of lines and branches | 99.9% lines, 99.7% branches | runs/27 |
+| Mutants | >= 85% of all, 70% of control | 100%, 95% of control | runs/27 |
+| DRC | no marker in a judged rule | 0 markers on 77 of 384 windows | runs/27 |
+| Metal-only rehearsal | `frozen`, `routing`, `lvs`, `slack` pass | pass; 0 cells changed, 5 nets rerouted | `make metal-eco-signoff`, runs/25 |
+| Withdrawn `fakeram_256x128` in any netlist or layout | none | none in the views and the macro list | `make check-macro`, runs/27 |
 | Pending-buffer capacity | 131,072 bits | 8 x 256 x 64 = 131,072 bits | RTL |
-| Timing model against the routed block, port slack | within 5 ps | within 0.88 ps on every interface | `make check-timing-model`, runs/22 |
-| East-edge pin order | unchanged from 1.2 | byte for byte | `make check-east-edge-pins`, runs/22 |
+| Timing model against the routed block, port slack | within 5 ps | within 1.11 ps on every interface | `make check-timing-model`, runs/27 |
+| East-edge pin order | unchanged from 1.2 | byte for byte | `make check-east-edge-pins`, runs/27 |
 
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` calls it). It runs the sign-off
 checks of the lock, the design, the bench, its coverage and its mutants, the
-layout through global placement with its placement gate, equivalence of the
-placed netlist with the RTL, the early sign-off on the placed layout, the
+layout through global placement and the spare stage with its placement
+gate, equivalence of that netlist with the RTL, the early sign-off on its
+DEF, the
 floorplan and scan check on the detailed placement, and the withdrawn-macro
 check.
 
 | Target | What it builds or checks | Time on this machine |
 |---|---|---|
-| `make` | macro list, synthesis, the layout to GDS, its hand-off views in `build/wfu/views/` and the start DEF of the pin table, at 4 threads | 12 minutes (runs/22) |
-| `make ci` | the checks above, as CI runs them | 12 minutes (`.ci/run` on a clean clone of `ffff8f6`) |
-| `make signoff` | `make`, each own check on the final layout and the sign-off command on `signoff/wfu_900mhz.toml` at 12 cores, one result line each; `SIGNOFF_FLAGS` passes `--record` or `--release` | 117 minutes (runs/22) |
+| `make` | macro list, synthesis, the layout to GDS, its hand-off views in `build/wfu/views/` and the start DEF of the pin table, at 4 threads | 10 minutes (runs/27) |
+| `make ci` | the checks above, as CI runs them | 11 minutes (`.ci/run` on a clean clone of `537cb81`) |
+| `make signoff` | `make`, each own check on the final layout and the sign-off command on `signoff/wfu_900mhz.toml` at 12 cores, one result line each; `SIGNOFF_FLAGS` passes `--record` or `--release` | 101 minutes (runs/27) |
 | `make equivalence EQUIV_STAGE=final EQUIV_NETLIST=build/wfu/final/wfu_final.v` | proof of the final netlist against the RTL | |
 | `make check-scan`, `make check-reset-x` | scan shift through all 17 chains, four-state reset check | |
 | `make layout-check`, `make layout-clock-check` | floorplan and scan targets; insertion delay, skew and clock pin slew over every sink of `clk` and `ring_clk` | |
 | `make check-timing-model` | the slow timing model against the routed block at the ports | |
 | `make layout-hold-report` | hold buffers by endpoint and stage, against the limit of 3,000 | |
+| `make layout-spare-report` | spare cells by kind and cluster, the reach of every unit's registers, ties, clocks and status, and the spares' power at TT | |
+| `make metal-eco`, `make metal-eco-signoff` | the metal-only ECO rehearsal on a copy of the final layout in `build/wfu_metal_eco`, and its sign-off checks `frozen`, `routing`, `lvs`, `slack` with `signoff/wfu_900mhz_rehearsal.toml` (`METAL_ECO_NET` picks the net) | 5 minutes, then 26 minutes at 3 cores (runs/25) |
+| `make prove-late-flag-mutant` | proof of the synthesized netlist against the RTL with the late flag mutant applied (undecided, a listed miss) | 27 minutes (runs/26) |
 | `make check-pins` | pins, pin order, outline and M9 straps against the 1.2 pin table | |
 | `make check-east-edge-pins` | the east-edge pin table of the final layout against `doc/east_edge_pins.rst` | |
 | `make pin-table PIN_SOURCE_DEF=...` | the 1.2 pin table, from the final DEF of a 1.2 release build | |
-| `make doc-port-changes BEFORE_VIEW_DIR=...` | the lists in `doc/port_changes/` of every port whose timing model changes against the 1.2 views | |
+| `make doc-port-changes BEFORE_VIEW_DIR=...` | the lists in `doc/port_changes/2.1/` of every port whose timing model changes against the 2.0 views (the 2.0 lists against 1.2 stand in `doc/port_changes/2.0/`) | |
 | `make doc-pins`, `make doc-layout-figures`, `make doc-timing-figures` | the east-edge pin table and the figures of the integration notes | |
 | `make readme-picture` | the picture above | |
 | `make model` | the two Murphi models of the ordering rules (outside CI) | |
@@ -284,7 +343,7 @@ check.
 and fails at the end if any step failed or could not run.
 `runs/signoff.csv` holds the figures of the recorded runs, as the sign-off
 command wrote them with `--record`: the `wfu` and `wfu_eco` rows of 1.1 and
-1.2 and the `wfu_900mhz` rows of 2.0. The layout scripts are described in
+1.2 and the `wfu_900mhz` rows of 2.1 (those of 2.0 stand in `ffff8f6`). The layout scripts are described in
 doc/specification.rst and [tools/README.rst](tools/README.rst).
 
 ## Tools
@@ -299,15 +358,18 @@ says which tool runs each step.
 
 - [doc/specification.rst](doc/specification.rst): the block specification,
   with floorplan, clocking and the derived sizes and margins; section 14 is
-  the 900 MHz grade
+  the 900 MHz grade and section 15 the spare cells and metal-only ECOs
 - [doc/interface.rst](doc/interface.rst): ports, fields, ordering, ring and
   resets, enough to verify from
 - [doc/integration.rst](doc/integration.rst): the integration notes, with
   the hand-off views, outline, clocks, port budgets, the timing model
-  changes against 1.2, resets, scan, power and the east-edge pin order
+  changes against 1.2, resets, scan, power, the east-edge pin order, and in
+  section 11 the spare cells, the metal-only ECO method and the timing
+  model changes against 2.0
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the
-  run that covers each, S1 to S4 for release 2.0
+  run that covers each, S1 to S4 for release 2.0 and T1 to T7 for 2.1
 - [doc/models.rst](doc/models.rst): the Murphi models and their findings
 - [runs/runs.rst](runs/runs.rst): the layout runs and their records
-- [signoff/](signoff/): the sign-off configuration of 2.0 and the locked
-  limits of both grades; runs/signoff.csv holds the recorded figures
+- [signoff/](signoff/): the sign-off configuration of the 900 MHz grade,
+  the metal-only rehearsal's configuration and the locked limits of both
+  grades; runs/signoff.csv holds the recorded figures
