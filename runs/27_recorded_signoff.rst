@@ -230,6 +230,6 @@ further.
 The DRC deck samples 77 of 384 windows. The RTL proof settles 19 of 12,858
 registers' next states, and the rest rests on the random runs. Macro
 timing, power and IR drop rest on the typical-only macro view and are
-estimates. The self-tests of the own checks ran once on 2.1 outside this
-run (``selftest-floorplan-chain`` and the spare report's bad copies in
-run 24); the other self-tests were not run again on 2.1.
+estimates. The self-tests of the own checks did not run in this run; on
+2.1 ``selftest-floorplan-chain`` and the spare report's bad copies ran in
+run 24, and the whole ``make selftest`` ran after run 28 on its build.

@@ -269,3 +269,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,365
+   * - 28 release run of 2.1
+     - 88,131 cells and 8 macros, 1,053 spare cells
+     - GDS, ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +26.2 (flow); +37.8 sign-off
+     - 0
+     - +12.4 (flow); +11.8 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,365

@@ -18,15 +18,19 @@ metal-only ECOs, a drop-in for releases 2.0 and 1.2; release 1.2 stays the
 
 ## Status
 
-Release 2.1 passed its recording sign-off: one `make signoff` from a fresh
-clone of commit `48666e7`, beside the lock and with an empty build folder,
-built the layout, ran every own check of the project and ended in
-`SIGNOFF PASS wfu_900mhz: 29 passed` for `signoff/wfu_900mhz.toml`, every
-own check passing (runs/27). Its figures are recorded in
-`runs/signoff.csv`, and the figures below come from it unless a row names
-another run. The release run of the release commit with `--release` is
-recorded in runs/28; until that record lands, 2.1 is signed off by its
-recording run only and is not released.
+Release 2.1 is signed off and released as commit `dbbf68a`. Its recording
+sign-off, one `make signoff` from a fresh clone of commit `48666e7`, beside
+the lock and with an empty build folder, built the layout, ran every own
+check of the project and ended in `SIGNOFF PASS wfu_900mhz: 29 passed` for
+`signoff/wfu_900mhz.toml`, every own check passing (runs/27). Its figures
+are recorded in `runs/signoff.csv`, and the figures below come from it
+unless a row names another run. The release run, `make signoff` with
+`--release` from a fresh clone of the release commit `dbbf68a`, ended in
+`SIGNOFF PASS wfu_900mhz: 30 passed`, every own check passing, the lock
+compared and all 19 recorded figures equal; its final DEF, netlist and
+views equal those of a rebuild of `48666e7` byte for byte, and its GDS
+differs only in its record dates (runs/28). Commits after `dbbf68a` change
+run records, documents and the tools notes only.
 
 Release 2.0 stays signed off and released as commit `ffff8f6` (runs/22
 and runs/23), and release 1.2 as the 0.8 GHz grade (commit `69eb314`,
@@ -88,8 +92,8 @@ Known weaknesses:
 - The macro's timing, power and IR drop figures rest on its typical-only
   view and are estimates.
 - The self-tests of the own checks are outside CI and sign-off; on 2.1
-  only those named in runs/24 and runs/27 ran, and the equivalence
-  self-test was not run again.
+  `make selftest` ran once, on the release run's build, and every case
+  passed (runs/28).
 - The same test and seed of the bench run 8,787 cycles at 1.25 ns and 7,747
   cycles at 1.112 ns, because the bench times its ring traffic in ns, so
   the power of 1.2 and 2.x is compared by the energy a cycle.
@@ -101,7 +105,8 @@ found late, or on silicon, can be made in metal and vias only
 (doc/specification.rst, section 15). The RTL is that of the 2.0 freeze
 (`3cc7d56`), and the function, outline, signal pins, pin order, M9 straps,
 macros, configuration and locked limits are those of 2.0. The recording
-sign-off of commit `48666e7` passed (runs/27).
+sign-off of commit `48666e7` passed (runs/27), and so did the release run
+of the release commit `dbbf68a` (runs/28).
 
 The work went as follows:
 
