@@ -7,6 +7,8 @@ module ring_sync (
   input  logic        rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_rst_pin_n,
+  input  logic        test_mode,
   input  logic        test_enable,
   // ring side
   input  logic [7:0]  cfg_flush_interval,
@@ -24,6 +26,22 @@ module ring_sync (
 );
 
   localparam logic [7:0] FlushReset = 8'h20;
+
+  // The core side of both handshakes resets with the ring reset, brought to
+  // clk by a synchronizer of its own, and not with the core reset. A core
+  // reset therefore never lowers an acknowledge that the ring side may still
+  // be sampling, and never serves again a request that it has already
+  // acknowledged. Each held word loads only when its handshake loads it and
+  // has no reset, so that no reset changes it while the other side samples it.
+  logic handshake_rst_n;
+
+  reset_sync handshake_reset (
+    .clk        (clk),
+    .rst_n_in   (ring_rst_pin_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (handshake_rst_n),
+    .rst_n_copy ()
+  );
 
   // --------------------------------------------------------------------------
   // Configuration, ring side
@@ -62,23 +80,21 @@ module ring_sync (
 
   assign config_arrival = config_request && config_acknowledge_synced;
 
+  // The gate does not open on reset. In the ring reset, the request and
+  // the synchronized acknowledge are low, so the word takes the reset values
+  // of the ring registers while the core side is held in reset.
   clock_gate config_hold_gate (
     .clk         (ring_clk),
     .enable      (config_load),
     .test_enable (test_enable),
-    .rst_n       (ring_rst_n),
+    .rst_n       (1'b1),
     .gclk        (config_hold_clock)
   );
 
   // held transfer data
   always_ff @(posedge config_hold_clock) begin
-    if (!ring_rst_n) begin
-      config_flush_interval <= FlushReset;
-      config_clear <= 1'b0;
-    end else begin
-      config_flush_interval <= cfg_flush_interval;
-      config_clear <= cfg_clear_request;
-    end
+    config_flush_interval <= cfg_flush_interval;
+    config_clear <= cfg_clear_request;
   end
 
   // The first transfer that the core takes after its reset comes back marked
@@ -112,24 +128,24 @@ module ring_sync (
   logic       config_capture_clock;
   logic       captured_clear;
   logic       clear_window;
-  logic [1:0] settle;
   logic       clear_armed;
 
   sync_cell config_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (config_request),
     .q     (config_request_synced)
   );
 
-  assign config_capture = config_request_synced && !config_acknowledge;
+  // no transfer is taken in the core reset
+  assign config_capture = config_request_synced && !config_acknowledge && rst_n;
 
-  // acknowledge follows the request
+  // acknowledge follows the request, and rises only on a capture
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       config_acknowledge <= 1'b0;
     end else begin
-      config_acknowledge <= config_request_synced;
+      config_acknowledge <= config_request_synced && (config_acknowledge || rst_n);
     end
   end
 
@@ -152,31 +168,21 @@ module ring_sync (
     end
   end
 
-  // synchronizer output valid two cycles after reset
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle <= '0;
-    end else begin
-      settle <= {settle[0], 1'b1};
-    end
-  end
-
   // A transfer already requested when the core leaves reset may carry a clear
   // that was applied before the reset, so its clear bit is ignored. The core
   // reset has cleared the counters in any case.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_armed <= 1'b0;
-    end else if (settle[1] && !config_request_synced) begin
+    end else if (!config_request_synced) begin
       clear_armed <= 1'b1;
     end
   end
 
-  // returned with the acknowledge, set until a transfer is taken after reset
+  // held word returned with the acknowledge: set for the first transfer
+  // taken after the core reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      config_stale <= 1'b1;
-    end else if (config_capture) begin
+    if (config_capture) begin
       config_stale <= !clear_armed;
     end
   end
@@ -246,7 +252,7 @@ module ring_sync (
 
   sync_cell snapshot_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (snapshot_request),
     .q     (snapshot_request_synced)
   );
@@ -270,26 +276,23 @@ module ring_sync (
     end
   end
 
+  // the gate does not open on reset
   clock_gate snapshot_hold_gate (
     .clk         (clk),
     .enable      (index_loaded),
     .test_enable (test_enable),
-    .rst_n       (rst_n),
+    .rst_n       (1'b1),
     .gclk        (snapshot_hold_clock)
   );
 
   // held counter value
   always_ff @(posedge snapshot_hold_clock) begin
-    if (!rst_n) begin
-      snapshot_value <= '0;
-    end else begin
-      snapshot_value <= read_value;
-    end
+    snapshot_value <= read_value;
   end
 
   // acknowledge once the value is held
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       snapshot_acknowledge <= 1'b0;
     end else if (index_loaded) begin
       snapshot_acknowledge <= 1'b1;

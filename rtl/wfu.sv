@@ -427,6 +427,8 @@ module wfu
     .rst_n              (core_rst_n),
     .ring_clk           (ring_clk),
     .ring_rst_n         (ring_reset_n),
+    .ring_rst_pin_n     (ring_rst_n),
+    .test_mode          (test_mode),
     .test_enable        (test_enable),
     .cfg_flush_interval (cfg_flush_interval),
     .cfg_clear_request  (cfg_clear_request),
