@@ -886,9 +886,11 @@ timing of every port must be taken from the models of release 2.0.
 6. Resets
 =========
 
-Each clock domain has its own active-low reset pin. It is asserted
-asynchronously and released through two flops on its own clock, so the chip
-needs no timing relation between a reset's release and the clock. In
+Each clock domain has its own active-low reset pin, which must be low over at
+least two rising edges of its running clock. The transfer outputs (and
+``ring_out``) fall at once, and the rest of the domain is reset on those edges.
+Each pin is released through two flops on its own clock, so the chip needs no
+timing relation between a reset's release and the clock. In
 ``test_mode`` both pins pass their synchronizers. What each reset does alone,
 and the ports that it holds closed, are listed below (WFU Interface
 Specification, section 10, and WFU Block Specification, section 6).

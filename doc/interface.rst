@@ -233,10 +233,11 @@ low.
 
 A beat moves when ``rast_valid`` and ``rast_ready`` are both high at a rising
 edge of ``clk``. ``rast_data`` must be stable while ``rast_valid`` is high and
-the beat has not moved. ``rast_ready`` is driven from a register and a two-entry
-skid buffer, so the rasterizer may treat it as a registered signal. Quad 0 of a
-beat sits in bits 159 to 0 and quad 1 in bits 319 to 160. Quad 0 is older than
-quad 1.
+the beat has not moved. ``rast_valid`` may fall before the beat has moved, and
+that beat is then not taken. ``rast_ready`` is driven from a register and a
+two-entry skid buffer, so the rasterizer may treat it as a registered signal.
+Quad 0 of a beat sits in bits 159 to 0 and quad 1 in bits 319 to 160. Quad 0 is
+older than quad 1.
 
 3.2 Quad Fields
 ---------------
@@ -325,9 +326,10 @@ its ``coverage`` and that is not stale is dropped. A late quad is never dropped.
 A request is one cycle of ``dep_retest_valid`` high, with ``dep_retest_data``
 valid in the same cycle. There is no ready. The block holds a credit count,
 which is ``RETEST_CREDITS`` after reset and falls by one for each request. A
-cycle with ``dep_retest_credit`` high returns one credit. The block never
-issues a request with no credit, and ignores a credit that would raise the
-count above ``RETEST_CREDITS``. The block also holds at most 32 requests
+cycle with ``dep_retest_credit`` high returns one credit. A credit takes effect
+in the cycle after the edge that samples it, and is ignored only when the count
+is then ``RETEST_CREDITS`` and no request issues in that cycle. The block never
+issues a request with no credit. The block also holds at most 32 requests
 without a result.
 
 The request data is laid out as below.
@@ -521,10 +523,11 @@ These hold at the ports, and the bench checks them.
 4. A re-test request is issued only after every earlier late quad of its tile
    at its position has retired and every earlier re-tested quad there has had
    its result returned.
-5. A warp holds quads of one tile, and at most one quad at each position.
-6. Once a tile's last quad has been accepted and every held quad of the tile has
-   been released or has had its re-test result returned, all its quads leave
-   within 64 cycles while ``warp_ready`` is high.
+5. A warp holds quads of one slot and tile index, and at most one quad at each
+   position.
+6. Once a tile's last quad has been accepted and every quad held before it, of
+   either tile of its slot, has been released or has had its re-test result
+   returned, all its quads leave within 64 cycles while ``warp_ready`` is high.
 
 7.4 Meetings on One Position or Resource
 ----------------------------------------
@@ -541,6 +544,10 @@ The outcome is fixed wherever two requests meet on one position or resource.
    * - Intake decision and retire at one position in one cycle
      - the decision sees the counts before the retire, so a quad that meets its
        clearing retire in that cycle is stale
+   * - Retire at L zero and a late quad's decision at one position in one
+       cycle
+     - the retire sees L before the decision's increment, and is dropped,
+       counted and flagged
    * - Two retires at one position in one cycle
      - retire 0 is applied first, then retire 1; the stale bound kept is no
        earlier than the later of the two
@@ -568,13 +575,18 @@ The outcome is fixed wherever two requests meet on one position or resource.
 8. Warps
 ========
 
-A warp holds quads of one tile. A quad is placed in the oldest open warp of its
-tile that is younger than every open warp already holding its position. If
-there is none, a new warp is opened, closing the oldest open warp when
-``OPEN_WARPS`` are open. A warp closes when it is full, when no quad has joined
-it for the flush interval, or when its tile can take no more quads. Closing a
-warp closes every older open warp, of either tile, so that a closed warp never
-waits behind an open one. Warps leave in the order in which they were opened.
+Warps are matched by slot and tile index, so quads of a slot's next tile that
+carries the same index may join its previous tile's open warp. A quad is placed
+in the oldest matching open warp that is younger than every open warp already
+holding its position. If there is none, a new warp is opened, closing the
+oldest open warp when ``OPEN_WARPS`` are open. A warp closes when it is full,
+when no quad has joined it for the flush interval, or when its tile can take no
+more quads. A warp whose tile can take no more quads closes, with every older
+open warp, at most four cycles after the last of the tile's quads has been
+placed or dropped, and quads placed until then may still join an older open
+warp. Closing a warp closes every older open warp, of either tile, so that from
+then on a closed warp never waits behind an open one. Warps leave in the order
+in which they were opened.
 
 9. Configuration Ring
 =====================
@@ -619,7 +631,8 @@ of an unused address returns zero, and a write to it has no effect.
 9.2 Registers
 -------------
 
-The registers are listed below.
+The registers are listed below. Bits not listed read as zero and ignore
+writes, and ``CLEAR`` reads as zero.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +693,8 @@ The counters sit in the core domain and are listed below by their index in
    * - Index
      - Counter
    * - 0
-     - valid quads accepted on the intake
+     - valid quads decided by the intake (a quad that waits in the beat
+       register counts once it is decided)
    * - 1
      - quads held in the pending buffer
    * - 2
@@ -721,8 +735,10 @@ same way as counters 0 to 8 (section 9.2).
 
 ``rst_n`` is the shader-core partition reset, shared with the rasterizer, the
 depth unit and the shader core. ``ring_rst_n`` resets the ring domain alone.
-Each is asserted asynchronously and released through two flops on its own
-clock. The first cycle after the core reset is the cycle in which
+Each reset pin must be low over at least two rising edges of its running
+clock. The transfer outputs (and ``ring_out``) fall at once, and the rest of
+the domain is reset on those edges. Each reset is released through two flops
+on its own clock. The first cycle after the core reset is the cycle in which
 ``rast_ready`` first rises. The ring takes words again from the third rising
 edge of ``ring_clk`` after ``ring_rst_n`` rises, and that edge is the first
 cycle after the ring reset.
@@ -747,6 +763,7 @@ cycle after the ring reset.
      - ``ring_out`` is driven to zero and ``ring_in`` is ignored; the ring
        registers return to their reset values; the core domain is not
        affected, except that its flush interval is refreshed from the reset
-       value once the ring leaves reset
+       value once the ring leaves reset; a ``CLEAR`` written less than 16
+       ``ring_clk`` cycles before may be lost
    * - ``ring_rst_n`` released
      - the ring is served from the first cycle after the ring reset

@@ -145,10 +145,11 @@ instance of a kit cell that the RTL names.
        single-bit signal from the other clock domain
    * - ``reset_sync``
      - two plain flops that release the reset on the domain's clock. The
-       output is the AND of both stages and the pin, so it is asserted as soon
-       as the pin is, and a pulse of a single edge still holds it asserted
-       until the second stage has seen it, without a glitch. In ``test_mode``
-       the output is the pin.
+       output is the AND of both stages and the pin, so it falls with the pin
+       and rises on the second edge that samples the pin high. The domain's
+       flops are reset only on edges at which the output is low, so the pin
+       must be low over at least two rising edges of the running clock
+       (section 6). In ``test_mode`` the output is the pin.
 
 3. Pending-Quad Buffer and Memory Release
 =========================================
@@ -441,12 +442,12 @@ is counted in P.
 ---------
 
 Every quad carries its tile index into the packer, and each open warp stores
-the tile index and slot of its quads. A warp holds quads of one tile and never
-two quads at one position. The packer places the direct quads of a cycle before
-the replay-side quad.
+the tile index and slot of its quads. A warp holds quads of one slot and tile
+index and never two quads at one position. The packer places the direct quads
+of a cycle before the replay-side quad.
 
-1. A quad is placed in the oldest open warp of its tile that is younger than
-   every open warp of its tile already holding its position.
+1. A quad is placed in the oldest open warp of its slot and tile index that is
+   younger than every such open warp already holding its position.
 2. If there is none, a new warp is opened. When ``OPEN_WARPS`` warps are
    open, the oldest open warp is closed first.
 3. A warp closes when it is full, when no quad has joined it for the flush
@@ -482,8 +483,11 @@ It then writes its tile index into the slot table and sets the flag. It does
 not wait for the previous tile's warps to leave, and L need not be zero. Late
 quads of the previous tile still count at their positions, and their bounds
 stay in force, so early quads of the new tile there are re-tested, which is
-conservative. Because warps are matched by tile, quads of the new tile never
-join a warp of the previous one, whose warps close by rule 3 of section 4.6.
+conservative. Warps are matched by slot and tile index, so quads of the new
+tile join an open warp of the previous one when both tiles carry the same
+index, which rule 1 of WFU Interface Specification, section 3.3, allows. A warp
+still holds at most one quad at each position. The previous tile's warps close
+by rule 3 of section 4.6.
 
 4.8 Dropped Retires and Results
 -------------------------------
@@ -528,13 +532,15 @@ The two clocks are otherwise timed as asynchronous groups.
 6. Resets
 =========
 
-Each clock domain has its own reset pin, asserted asynchronously and released
-through ``reset_sync`` on its own clock. Every other flop resets synchronously,
-so that every flop can be a scan flop (no ASAP7 scan flop has an asynchronous
-reset). Every clock gate ORs its domain's synchronized reset into its enable,
-so that the reset reaches the flops behind it. The effects seen at the ports
-are listed in WFU Interface Specification, section 10. The table below gives
-what each reset does inside the block.
+Each clock domain has its own reset pin, released through ``reset_sync`` on its
+own clock. Each pin must be low over at least two rising edges of its running
+clock. The three transfer outputs and ``ring_out`` fall at once with the pin,
+and every other flop resets synchronously on those edges, so that every flop
+can be a scan flop (no ASAP7 scan flop has an asynchronous reset). Every clock
+gate ORs its domain's synchronized reset into its enable, so that the reset
+reaches the flops behind it. The effects seen at the ports are listed in WFU
+Interface Specification, section 10. The table below gives what each reset does
+inside the block.
 
 .. list-table::
    :header-rows: 1
