@@ -117,6 +117,49 @@ check-reset-x: $(CELL_MODEL_LIST)
 	@echo "check-reset-x: PASS"
 
 # --------------------------------------------------------------------------
+# Held words of the ring crossing under either reset
+# --------------------------------------------------------------------------
+
+HANDSHAKE_DIR   ?= $(CHECK_DIR)/reset_handshake
+HANDSHAKE_BENCH := tests/reset/handshake_reset_tb.sv
+
+.PHONY: check-reset-handshake
+check-reset-handshake: $(CELL_MODEL_LIST)
+	$(call require,check-reset-handshake,$(CHECK_RTL) $(MACRO_MODEL) $(HANDSHAKE_BENCH))
+	@rm -rf $(HANDSHAKE_DIR)
+	@mkdir -p $(HANDSHAKE_DIR)
+	$(call simulate,check-reset-handshake,$(HANDSHAKE_DIR),\
+	  -f $(CELL_MODEL_LIST) $(MACRO_MODEL) $(CHECK_RTL) $(HANDSHAKE_BENCH),\
+	  handshake_reset_tb,,handshake reset)
+
+# The bench runs on a copy of the RTL with the crossing of release 2.1, whose
+# core reset reloads the held snapshot word while the ring may capture it,
+# and must fail there on snapshot_value. Outside CI and sign-off.
+HANDSHAKE_PATCH ?= tests/cases/held_word_reset_2.1.patch
+HANDSHAKE_CASE   = $(SELFTEST_DIR)/reset_handshake
+
+.PHONY: selftest-reset-handshake
+selftest-reset-handshake: $(CELL_MODEL_LIST)
+	$(call require,$@,$(HANDSHAKE_PATCH))
+	@rm -rf $(HANDSHAKE_CASE)
+	@mkdir -p $(HANDSHAKE_CASE)
+	@cp -R $(RTL_DIR) $(HANDSHAKE_CASE)/$(RTL_DIR)
+	@patch -d $(HANDSHAKE_CASE) -p1 --quiet --no-backup-if-mismatch --reject-file=- < $(HANDSHAKE_PATCH) \
+	  || { echo "$@: FAIL, $(HANDSHAKE_PATCH) does not apply"; exit 1; }
+	@if diff -rq $(RTL_DIR) $(HANDSHAKE_CASE)/$(RTL_DIR) > /dev/null; then \
+	  echo "$@: FAIL, $(HANDSHAKE_PATCH) changes nothing"; exit 1; \
+	fi
+	@if $(MAKE) --no-print-directory check-reset-handshake CHECK_RTL='$(addprefix $(HANDSHAKE_CASE)/,$(RTL))' \
+	      HANDSHAKE_DIR=$(HANDSHAKE_CASE)/check > $(HANDSHAKE_CASE)/check.log 2>&1; then \
+	  echo "$@: FAIL, the check passed the 2.1 crossing, log $(HANDSHAKE_CASE)/check.log"; exit 1; \
+	fi; \
+	if ! grep -m 1 '^handshake reset: FAIL, .*: snapshot_value changed from ' $(HANDSHAKE_CASE)/check/run.log; then \
+	  tail -n 20 $(HANDSHAKE_CASE)/check.log; \
+	  echo "$@: FAIL, no change of snapshot_value seen, log $(HANDSHAKE_CASE)/check.log"; exit 1; \
+	fi; \
+	echo "$@: PASS, the check failed on the 2.1 crossing"
+
+# --------------------------------------------------------------------------
 # Equivalence self-test
 # --------------------------------------------------------------------------
 
