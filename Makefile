@@ -230,10 +230,10 @@ check-selftest: $(SYNTH_NETLIST) $(MACRO_LIST)
 	fi && echo "check-selftest: the check failed on the bad netlist, as it must"
 
 # The withdrawn-macro, floorplan, chain membership, clock tree, timing model, equivalence,
-# hold-buffer, pin table and port change checks, each on a bad copy of its input and one
-# after another, also under -j. Outside continuous integration and sign-off.
+# hold-buffer, pin table, port change and crossing reset checks, each on a bad copy of its
+# input and one after another, also under -j. Outside continuous integration and sign-off.
 SELFTESTS := check-selftest selftest-floorplan selftest-floorplan-chain selftest-clock-tree selftest-timing-model selftest-equivalence \
-             selftest-hold-buffers selftest-pins selftest-port-changes
+             selftest-hold-buffers selftest-pins selftest-port-changes selftest-reset-handshake
 
 .PHONY: selftest
 selftest:
@@ -250,7 +250,8 @@ selftest:
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
 
-ci-function:
+# The held words of the ring crossing under either reset run beside the bench
+ci-function: check-reset-handshake
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The withdrawn-macro check runs last, once the layout has written its views
@@ -290,7 +291,7 @@ endef
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "sign-off of release 2.1 at $$(git rev-parse HEAD 2>/dev/null || echo 'an unknown commit'), $(THREADS) layout threads, $(SIGNOFF_CORES) sign-off cores" \
+	@echo "sign-off of release 2.1.1 at $$(git rev-parse HEAD 2>/dev/null || echo 'an unknown commit'), $(THREADS) layout threads, $(SIGNOFF_CORES) sign-off cores" \
 	  | tee $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build,$(MAKE) all)
 	$(call signoff_step,equivalence,$(MAKE) equivalence EQUIV_STAGE=final EQUIV_NETLIST=$(FINAL_NETLIST))
@@ -299,6 +300,7 @@ signoff:
 	$(call signoff_step,clock-tree,$(MAKE) layout-clock-check)
 	$(call signoff_step,scan-shift,$(MAKE) check-scan)
 	$(call signoff_step,reset-x,$(MAKE) check-reset-x)
+	$(call signoff_step,reset-handshake,$(MAKE) check-reset-handshake)
 	$(call signoff_step,timing-model,$(MAKE) check-timing-model)
 	$(call signoff_step,hold-buffers,$(MAKE) layout-hold-report)
 	$(call signoff_step,spare-cells,$(MAKE) layout-spare-report)
@@ -318,5 +320,6 @@ clean:
 	rm -rf $(BUILD)
 
 # Scan shift and reset simulations, equivalence self-test: check-scan,
-# check-reset-x, selftest-equivalence
+# check-reset-x, check-reset-handshake, selftest-reset-handshake,
+# selftest-equivalence
 include tools/own_checks.mk
