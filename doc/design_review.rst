@@ -96,7 +96,8 @@ of their run record.
        replay hung.
      - medium
      - Every clock gate wrapper ORs its domain's synchronized reset into the
-       enable.
+       enable, but for the gates of the held crossing words, which have no
+       reset.
      - ``core_reset`` and every run's first reset, on RTL and on the
        netlists at sign-off
    * - R9

@@ -914,8 +914,9 @@ Specification, section 10, and WFU Block Specification, section 6).
        ignored, because the count is already full.
    * - ``ring_rst_n``
      - ``ring_out`` is driven to zero and ``ring_in`` is ignored. The ring
-       registers return to their reset values. The core keeps running with
-       its flush interval and counters.
+       registers return to their reset values, and so do the core side's
+       handshake flops, through a synchronizer of their own on ``clk``. The
+       core keeps running with its flush interval and counters.
      - The ring is served from the third rising edge of ``ring_clk`` after
        the pin. The core's flush interval then returns to the reset value
        of 32 cycles, so a configured interval must be written again.

@@ -753,7 +753,8 @@ cycle after the ring reset.
        no transfer completes on the edge at which reset is asserted; every quad
        held or in flight is discarded, the counts, stale bounds, in-flight
        table and counters clear, and the credit count returns to
-       ``RETEST_CREDITS``
+       ``RETEST_CREDITS``; a snapshot under way reads either the counter's
+       value before the reset or the cleared counter
    * - ``rst_n`` released
      - the block leaves reset in the cycle in which ``rast_ready`` first
        rises, two or three cycles after ``rst_n``; from that cycle on every

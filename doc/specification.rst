@@ -138,8 +138,8 @@ instance of a kit cell that the RTL names.
        holds while chip enable is low.
    * - ``clock_gate``
      - the kit's clock gate ``ICGx1_ASAP7_75t_SL``, with its enable ORed with
-       the inverted synchronous reset and its test enable driven by
-       ``scan_en | test_mode``
+       the inverted synchronous reset (tied off for the held words of
+       section 5) and its test enable driven by ``scan_en | test_mode``
    * - ``sync_cell``
      - two flops with synchronous reset to 0, the only entry point of a
        single-bit signal from the other clock domain
@@ -506,7 +506,14 @@ counts in the core domain, so that a burst of events is never lost to a slow
 crossing. Two handshakes in ``ring_sync`` carry everything between the domains.
 Each request and acknowledge crosses through a ``sync_cell``, and each data
 word crosses as held data, which is stable for at least two cycles of the
-receiving clock before it is sampled.
+receiving clock before it is sampled and until the receiving side has taken
+it. A held word loads only when its handshake loads it. It has no reset, and
+its clock gate does not open on reset, so that no reset changes it while the
+other side samples it. The core side's request synchronizers and acknowledges
+reset with the ring reset, brought to ``clk`` by a ``reset_sync`` of their own,
+and not with the core reset. A core reset therefore never lowers an
+acknowledge that the ring side may still be sampling, and never serves again
+a request that the core has already acknowledged.
 
 The configuration handshake is a continuous four-phase handshake from the ring
 side. The ring side copies the flush interval and the clear request into its
@@ -537,10 +544,10 @@ own clock. Each pin must be low over at least two rising edges of its running
 clock. The three transfer outputs and ``ring_out`` fall at once with the pin,
 and every other flop resets synchronously on those edges, so that every flop
 can be a scan flop (no ASAP7 scan flop has an asynchronous reset). Every clock
-gate ORs its domain's synchronized reset into its enable, so that the reset
-reaches the flops behind it. The effects seen at the ports are listed in WFU
-Interface Specification, section 10. The table below gives what each reset does
-inside the block.
+gate but those of the two held words ORs its domain's synchronized reset into
+its enable, so that the reset reaches the flops behind it. The effects seen at
+the ports are listed in WFU Interface Specification, section 10. The table
+below gives what each reset does inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -554,11 +561,13 @@ inside the block.
        they fall at once and no transfer completes on the asserting edge.
        From the next edge the intake, scoreboard, pending buffer pointers,
        replay unit, packer, event counters and the core half of ``ring_sync``
-       are cleared. The credit count returns to ``RETEST_CREDITS`` and the
-       core copy of the flush interval to its reset value. The macro contents
+       are cleared, but for the request synchronizers, the acknowledges and
+       the held words. The credit count returns to ``RETEST_CREDITS`` and
+       the core copy of the flush interval to its reset value. The macro contents
        are not cleared, since no entry is read before it is written. The ring
-       domain keeps running. A ring handshake that is under way waits with
-       its request raised and completes once the core leaves reset, which
+       domain keeps running. A handshake that the core has acknowledged
+       completes with its held word. One that it has not waits with its
+       request raised and completes once the core leaves reset, which
        refreshes the flush interval and serves a pending snapshot from the
        cleared counters.
    * - ``ring_rst_n`` alone
@@ -567,9 +576,10 @@ inside the block.
        core domain keeps running with its copy of the flush interval and its
        counters. Once the ring leaves reset, the configuration handshake
        restarts after the core's acknowledge has fallen and carries the reset
-       value of the flush interval. A snapshot under way is abandoned on the
-       ring side. The core side lowers its acknowledge once the ring's request
-       has fallen, and the handshake starts afresh.
+       value of the flush interval. A snapshot under way is abandoned. The
+       request synchronizers and acknowledges of the core side reset with the
+       ring, through their own ``reset_sync`` on ``clk``, and both handshakes
+       start afresh.
 
 No port takes a transfer while the logic behind it is in reset. The retire,
 result and credit registers are held in reset with the rest of the core, and

@@ -110,7 +110,7 @@ reason = "held words captured behind an enable or clock gate that a synchronized
 scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "each reset pin is ANDed with its reset_sync output, so assertion reaches the synchronous resets and the three handshake outputs at once, and release comes only through reset_sync's two flops"
+reason = "each reset pin must be low over at least two rising edges of its running clock; it is ANDed with its reset_sync output, so assertion reaches the synchronous resets and the three transfer outputs at once, and release comes only through reset_sync's two flops; ring_rst_n also reaches the core side of the handshakes through a reset_sync of its own on clk"
 
 [[crossing]]
 scheme = "other"
