@@ -26,7 +26,9 @@ and order, the M9 supply straps and the eight macros are those of release
 1.2. Only the period of ``clk`` in the ``func`` mode changes, from 1.25 ns.
 The port budgets stay in absolute time (section 5.1), and no port or loop
 changes its cycle behaviour. Because the layout is new, every port with a
-timing arc has new figures in the timing models (section 5.3).
+timing arc has new figures in the timing models (section 5.3). Release 2.1
+adds spare cells (section 11), and release 2.1.1, the current one, keeps
+the held words of the ring crossing through either reset (section 12).
 
 The three outputs that the core reset gates, ``rast_ready``, ``warp_valid``
 and ``dep_retest_valid``, take their reset release from their own copies of
@@ -1410,5 +1412,166 @@ from ``clk`` and from ``rst_n``, in ps, with the release 2.0 figure first.
      - 387.20
      - 380.70
 
+12. Release 2.1.1
+=================
+
+12.1 Held Words of the Ring Crossing
+------------------------------------
+
+Release 2.1.1 is release 2.1 with the held words of the ring crossing kept
+through either reset (WFU Block Specification, sections 5 and 6). A core
+reset no longer reloads the held snapshot word, or lowers an acknowledge
+that the ring side may still be sampling, and the core side of both
+handshakes resets with ``ring_rst_n`` through a synchronizer of its own on
+``clk``. At the ports the function is that of release 2.1, and a snapshot
+under way at a core reset reads the counter before the reset or the cleared
+counter (WFU Interface Specification, section 10). The outline, the signal
+pins with their places, layers, sizes and order, the M9 supply straps, the
+macros and the port budgets are those of releases 2.1, 2.0 and 1.2, and the
+pin check and the ``[frozen]`` check of the sign-off hold release 2.1.1 to
+them.
+
+The block is laid out afresh from synthesis with the layout scripts of
+release 2.1, so every mask of the block's area changes, and a chip that
+held release 2.1 takes the whole layout of 2.1.1. The spares stand in 80
+clusters of the same 13 cells, 1,040 cells and 126.0 um2, 0.93% of the cell
+area, with 156 spare flops on ``clk`` and 4 on ``ring_clk``. The chains are
+stitched again, so test patterns must be made from the chain list of
+release 2.1.1. Sections 1 to 11 hold for release 2.1.1, but their figures
+are those of releases 2.0 and 2.1.
+
+12.2 Timing Model Changes against 2.1
+-------------------------------------
+
+The models of release 2.1.1 are compared with those of release 2.1 (commit
+``dbbf68a``) at each corner, as in section 11.3, and
+``make doc-port-changes`` writes the lists to ``doc/port_changes/2.1.1/``.
+The lists name 1,153 of the 1,195 ports at each of the three corners. At
+the slow corner 1,058 of them change their pin capacitance, by at most
+7.8 fF (``scan_en``, from 15.1 to 7.3 fF). The largest arc changes at the
+slow corner are 184 ps on the latest arc of ``scan_out[8]``, which is timed
+in the shift mode only, 164 ps on the latest arc from ``rst_n`` to
+``warp_valid``, which became faster, and 131 ps on the earliest arc of
+``dep_retest_data[52]``.
+
+``ring_rst_n`` gains one pair of arcs, a setup and a hold check against
+``clk``, at every corner. They belong to the first stage of the pin's new
+synchronizer on ``clk``, which samples the pin asynchronously, so the chip
+needs no timing relation between ``ring_rst_n`` and ``clk``. The checks of
+``ring_rst_n`` against ``ring_clk`` grow by 108 and 113 ps at the slow
+corner, to 391.1 and 477.6 ps.
+
+The three outputs that the core reset gates are given below with both arcs
+from ``clk`` and from ``rst_n``, in ps, with the release 2.1 figure first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 11 11 11 11 12 12
+
+   * - Port
+     - Arc
+     - Slow, 2.1
+     - Slow, 2.1.1
+     - Typical, 2.1
+     - Typical, 2.1.1
+     - Fast, 2.1
+     - Fast, 2.1.1
+   * - ``rast_ready``
+     - earliest from ``clk``
+     - 392.23
+     - 489.30
+     - 295.81
+     - 361.04
+     - 242.52
+     - 287.22
+   * - ``rast_ready``
+     - latest from ``clk``
+     - 789.77
+     - 864.74
+     - 556.50
+     - 611.52
+     - 427.18
+     - 470.36
+   * - ``rast_ready``
+     - earliest from ``rst_n``
+     - 372.66
+     - 420.18
+     - 263.48
+     - 293.09
+     - 198.63
+     - 218.66
+   * - ``rast_ready``
+     - latest from ``rst_n``
+     - 700.81
+     - 724.62
+     - 478.93
+     - 496.13
+     - 350.61
+     - 367.78
+   * - ``warp_valid``
+     - earliest from ``clk``
+     - 429.77
+     - 402.45
+     - 319.97
+     - 299.98
+     - 258.24
+     - 243.86
+   * - ``warp_valid``
+     - latest from ``clk``
+     - 898.18
+     - 778.23
+     - 627.60
+     - 551.53
+     - 477.16
+     - 425.96
+   * - ``warp_valid``
+     - earliest from ``rst_n``
+     - 411.09
+     - 284.53
+     - 287.23
+     - 201.33
+     - 214.97
+     - 153.24
+   * - ``warp_valid``
+     - latest from ``rst_n``
+     - 741.76
+     - 577.38
+     - 504.00
+     - 395.94
+     - 368.56
+     - 297.15
+   * - ``dep_retest_valid``
+     - earliest from ``clk``
+     - 408.84
+     - 371.83
+     - 304.73
+     - 281.80
+     - 246.99
+     - 232.13
+   * - ``dep_retest_valid``
+     - latest from ``clk``
+     - 806.93
+     - 740.24
+     - 570.11
+     - 527.65
+     - 438.31
+     - 410.15
+   * - ``dep_retest_valid``
+     - earliest from ``rst_n``
+     - 407.49
+     - 338.34
+     - 285.09
+     - 234.90
+     - 213.09
+     - 175.12
+   * - ``dep_retest_valid``
+     - latest from ``rst_n``
+     - 711.15
+     - 639.80
+     - 495.83
+     - 435.97
+     - 380.70
+     - 322.25
+
 The chip-level timing of every port must be taken from the models of
-release 2.1.
+release 2.1.1.

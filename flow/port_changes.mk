@@ -90,10 +90,10 @@ selftest-port-changes: $(PORT_CHANGES) $(PORT_CASE_BEFORE) $(PORT_CASE_AFTER)
 
 # The lists of the integration notes are committed, and this rule is their
 # generator. BEFORE_VIEW_DIR holds the views of the release named by
-# BEFORE_RELEASE. The lists of release 2.0 against release 1.2 stand in
-# doc/port_changes/2.0.
-BEFORE_RELEASE      ?= release 2.0, commit ffff8f6
-PORT_CHANGE_DOC_DIR ?= doc/port_changes/2.1
+# BEFORE_RELEASE. The lists of releases 2.0 against 1.2 and 2.1 against 2.0
+# stand in doc/port_changes/2.0 and doc/port_changes/2.1.
+BEFORE_RELEASE      ?= release 2.1, commit dbbf68a
+PORT_CHANGE_DOC_DIR ?= doc/port_changes/2.1.1
 
 .PHONY: doc-port-changes
 doc-port-changes: port-changes
