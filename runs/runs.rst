@@ -278,3 +278,21 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,365
+   * - 29 held crossing words through either reset
+     - 89,476 cells and 8 macros, 1,040 spare cells
+     - GDS, own checks, metal-only rehearsal
+     - +28.5
+     - 0
+     - +12.4
+     - 0
+     - 0 (router)
+     - 13,627.7
+   * - 30 recorded sign-off of 2.1.1
+     - 89,476 cells and 8 macros, 1,040 spare cells
+     - GDS, ``make signoff`` with ``--record``, SIGNOFF PASS
+     - +28.5 (flow); +39.5 sign-off
+     - 0
+     - +12.4 (flow); +11.9 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,533.7

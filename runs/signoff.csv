@@ -20,19 +20,19 @@ wfu_900mhz,bench_direct_quads_per_cycle,2
 wfu_900mhz,bench_replay_latency_cycles,3
 wfu_900mhz,bench_replay_quads_per_cycle,1
 wfu_900mhz,bench_replay_queue_cycles,67
-wfu_900mhz,cell_area_um2,13365
+wfu_900mhz,cell_area_um2,13533.7
 wfu_900mhz,core_area_um2,34518
 wfu_900mhz,die_area_um2,36186.4
-wfu_900mhz,excepted_endpoints,48852
+wfu_900mhz,excepted_endpoints,48744
 wfu_900mhz,exceptions,24
-wfu_900mhz,hold_slack_ns,0.011777
+wfu_900mhz,hold_slack_ns,0.011913
 wfu_900mhz,max_delays_ns,11.111
 wfu_900mhz,period_ns,1.111
-wfu_900mhz,power_mw,67.0344
-wfu_900mhz,setup_slack_ns,0.037753
-wfu_900mhz,synth_cells,88131
-wfu_900mhz,timed_endpoints,53894
-wfu_900mhz,wire_length_um,745202
+wfu_900mhz,power_mw,67.3578
+wfu_900mhz,setup_slack_ns,0.039513
+wfu_900mhz,synth_cells,89476
+wfu_900mhz,timed_endpoints,53890
+wfu_900mhz,wire_length_um,759781
 wfu_eco,bench_direct_quads_per_cycle,2
 wfu_eco,bench_replay_latency_cycles,3
 wfu_eco,bench_replay_quads_per_cycle,1
