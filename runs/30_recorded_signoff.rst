@@ -27,7 +27,7 @@ but the kernel stopped the sign-off command for want of memory after
 rehearsal of run 29 ran beside it. It left no record. This run is a second
 attempt with the build folder emptied and nothing else running.
 
-``make signoff`` passed; its steps took 2,651 s (44 minutes). Its summary
+``make signoff`` passed; its steps took 2,653 s (44 minutes). Its summary
 is shown below.
 
 .. code-block:: text
@@ -211,4 +211,4 @@ release 2.1; the cause was not traced.
 The DRC deck samples 77 of 384 windows. Macro timing, power and IR drop
 rest on the typical-only macro view and are estimates. The self-tests of
 the own checks did not run in this run; ``selftest-reset-handshake`` ran in
-run 29.
+run 29, and the whole ``make selftest`` after run 31, on its build.

@@ -296,3 +296,12 @@ sign-off. A record of each run stands beside this file.
      - 0
      - 0 judged (deck)
      - 13,533.7
+   * - 31 release run of 2.1.1
+     - 89,476 cells and 8 macros, 1,040 spare cells
+     - GDS, ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +28.5 (flow); +39.5 sign-off
+     - 0
+     - +12.4 (flow); +11.9 sign-off
+     - 0
+     - 0 judged (deck)
+     - 13,533.7

@@ -19,15 +19,20 @@ stays the 0.8 GHz grade (1.25 ns). The pending-quad buffer is rebanked onto eigh
 
 ## Status
 
-Release 2.1.1 passed its recording sign-off: one `make signoff` from a
-fresh clone of commit `cf8d824`, beside the lock and with an empty build
-folder, built the layout, ran every own check of the project and ended in
+Release 2.1.1 is signed off and released as commit `402c62b`. Its
+recording sign-off, one `make signoff` from a fresh clone of commit
+`cf8d824`, beside the lock and with an empty build folder, built the
+layout, ran every own check of the project and ended in
 `SIGNOFF PASS wfu_900mhz: 29 passed` for `signoff/wfu_900mhz.toml`, every
 own check passing (runs/30). Its figures are recorded in
 `runs/signoff.csv`, and the figures below come from it unless a row names
-another run. The release run of the release commit with `--release` is
-recorded in runs/31; until that record lands, 2.1.1 is signed off by its
-recording run only and is not released.
+another run. The release run, `make signoff` with `--release` from a fresh
+clone of the release commit `402c62b`, ended in
+`SIGNOFF PASS wfu_900mhz: 30 passed`, every own check passing, the lock
+compared and all 19 recorded figures equal; its final DEF, netlist and
+views equal those of run 30 byte for byte, and its GDS differs only in its
+record dates (runs/31). Commits after `402c62b` change run records,
+documents and the tools notes only.
 
 Release 2.1 stays signed off and released as commit `dbbf68a` (runs/27 and
 runs/28), release 2.0 as commit `ffff8f6` (runs/22 and runs/23), and
@@ -87,9 +92,8 @@ Known weaknesses:
 - The macro's timing, power and IR drop figures rest on its typical-only
   view and are estimates.
 - The self-tests of the own checks are outside CI and sign-off; on 2.1.1
-  only `make selftest-reset-handshake` ran (runs/29). On 2.1 `make
-  selftest` ran once, on the release run's build, and every case passed
-  (runs/28).
+  `make selftest` ran once, on the release run's build, and all ten cases
+  passed (runs/31).
 - The same test and seed of the bench run 8,787 cycles at 1.25 ns and 7,747
   cycles at 1.112 ns, because the bench times its ring traffic in ns, so
   the power of 1.2 and 2.x is compared by the energy a cycle.
@@ -113,7 +117,8 @@ reset pins and the other facts of the interface that the block already had
 The block is laid out afresh from synthesis with the layout scripts of 2.1,
 so it is a drop-in for 2.1, 2.0 and 1.2 at the pins but every mask of its
 area changes (doc/integration.rst, section 12). The recording sign-off of
-commit `cf8d824` passed (runs/30). The metal-only ECO rehearsal of 2.1,
+commit `cf8d824` passed (runs/30), and so did the release run of the
+release commit `402c62b` (runs/31). The metal-only ECO rehearsal of 2.1,
 `make metal-eco` and `make metal-eco-signoff`, stays in the tree outside
 the build and CI; it ran on the 2.1 layout at commit `48666e7` (runs/25)
 and again on the 2.1.1 layout at commit `cf8d824` (runs/29).
@@ -370,7 +375,7 @@ withdrawn-macro check, and the crossing reset bench.
 | Target | What it builds or checks | Time on this machine |
 |---|---|---|
 | `make` | macro list, synthesis, the layout to GDS, its hand-off views in `build/wfu/views/` and the start DEF of the pin table, at 4 threads | 5 minutes (runs/30) |
-| `make ci` | the checks above, as CI runs them | 11 minutes (`.ci/run` on a clean clone of `537cb81`) |
+| `make ci` | the checks above, as CI runs them | 6 minutes (`.ci/run` on a clean clone of `402c62b`, runs/31) |
 | `make signoff` | `make`, each own check on the final layout and the sign-off command on `signoff/wfu_900mhz.toml` at 12 cores, one result line each; `SIGNOFF_FLAGS` passes `--record` or `--release` | 44 minutes (runs/30) |
 | `make equivalence EQUIV_STAGE=final EQUIV_NETLIST=build/wfu/final/wfu_final.v` | proof of the final netlist against the RTL | |
 | `make check-scan`, `make check-reset-x` | scan shift through all 17 chains, four-state reset check | |
