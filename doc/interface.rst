@@ -325,12 +325,12 @@ its ``coverage`` and that is not stale is dropped. A late quad is never dropped.
 
 A request is one cycle of ``dep_retest_valid`` high, with ``dep_retest_data``
 valid in the same cycle. There is no ready. The block holds a credit count,
-which is ``RETEST_CREDITS`` after reset and falls by one for each request. A
-cycle with ``dep_retest_credit`` high returns one credit. A credit takes effect
-in the cycle after the edge that samples it, and is ignored only when the count
-is then ``RETEST_CREDITS`` and no request issues in that cycle. The block never
-issues a request with no credit. The block also holds at most 32 requests
-without a result.
+which is ``RETEST_CREDITS`` after reset and falls by one in the cycle before
+each request. A cycle with ``dep_retest_credit`` high returns one credit. A
+credit takes effect in the cycle after the edge that samples it, and is ignored
+only when the count is then ``RETEST_CREDITS`` and does not fall in that cycle.
+The block never issues a request with no credit. The block also holds at most
+32 requests without a result.
 
 The request data is laid out as below.
 
@@ -525,9 +525,9 @@ These hold at the ports, and the bench checks them.
    its result returned.
 5. A warp holds quads of one slot and tile index, and at most one quad at each
    position.
-6. Once a tile's last quad has been accepted and every quad held before it, of
-   either tile of its slot, has been released or has had its re-test result
-   returned, all its quads leave within 64 cycles while ``warp_ready`` is high.
+6. Once a tile's last quad has been accepted and every quad held before it, in
+   either slot, has been released or has had its re-test result returned, all
+   its quads leave within 64 cycles while ``warp_ready`` is high.
 
 7.4 Meetings on One Position or Resource
 ----------------------------------------
